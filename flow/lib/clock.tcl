@@ -206,3 +206,64 @@ proc raise_macro_clocks {masters clock_pin_names target rounds} {
   }
   estimate_parasitics -placement
 }
+
+# Macro clock buffers raised onto one net of the upper tree can load it beyond the slew limit. A net
+# that feeds more than limit of them gets a copy of its driver, fed from the same net, for the macro
+# buffers east of their median, placed amid them.
+proc split_macro_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set macro_buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+        lappend macro_buffers $iterm
+      }
+    }
+    if {[llength $macro_buffers] <= $limit || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+
+    set ranked {}
+    foreach iterm $macro_buffers {
+      lappend ranked [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+    }
+    set ranked [lsort -integer -index 1 $ranked]
+    set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+
+    set index 0
+    while {[$block findInst clkbuf_split_$index] ne "NULL"} {
+      incr index
+    }
+    set original [$driver getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] clkbuf_split_$index]
+    set copy_net [odb::dbNet_create $block clknet_split_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$original findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $moved {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      lassign [[[lindex $entry 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "clock: [$net getName] feeds [llength $macro_buffers] macro buffers, [llength $moved] moved to a copy of its driver"
+    incr split
+  }
+  estimate_parasitics -placement
+  return $split
+}

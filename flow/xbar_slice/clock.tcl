@@ -12,6 +12,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 attach_macro_clocks $detached 3 BUFx4_ASAP7_75t_L
 raise_macro_clocks [list $data_ram $bank_ram] {clk wclk} 30 3
 
+# a net that feeds too many macro buffers gets a second driver, and the macros that this makes late
+# are raised once more
+split_macro_clock_nets 8
+raise_macro_clocks [list $data_ram $bank_ram] {clk wclk} 30 3
+split_macro_clock_nets 8
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
