@@ -19,7 +19,7 @@ layout_step = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2
 draw = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
-simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+simulate = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # $(call prove,JOB,LOG)
 prove = $(EQCHECK) --config $(1) > $(2) 2>&1
