@@ -4,17 +4,25 @@ ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS := $(BUILD)/checks
 KIT_CELLS := $(ASAP7_DIR)/verilog/stdcell
 CHECK_SECONDS ?= 1800
+CORNERS := slow fast
+MODES := func shift
 
-# the latest database of a level from placement on, since the chains are stitched there
-# $(call stitched_db,LEVEL)
-stitched_db = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,finish.odb route.odb cts.odb place.odb)))
+# The latest database of a level from placement on, since the chains are stitched there. A database
+# can be named instead, as in xbar_tile_db=build/xbar_tile/cts.odb.
+# $(call level_db,LEVEL)
+level_db = $(or $($(1)_db),$(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,finish.odb route.odb cts.odb place.odb))))
 
-# $(call write_netlist,LEVEL)
+# a level's final netlist once it is finished, else one written from its latest database
+# $(call level_netlist,LEVEL)
+level_netlist = $(if $($(1)_db),$(CHECKS)/$(1)/netlist.v,$(or $(wildcard $(BUILD)/$(1)/final.v),$(CHECKS)/$(1)/netlist.v))
+
+# $(call write_netlist,LEVEL,SPEF OR EMPTY)
 define write_netlist
-	@test -n "$(call stitched_db,$(1))" || { echo "no placed database of $(1) under $(BUILD)/$(1)"; exit 1; }
+	@test -n "$(call level_db,$(1))" || { echo "no placed database of $(1) under $(BUILD)/$(1)"; exit 1; }
 	@mkdir -p $(CHECKS)/$(1)
-	NETLIST_DB=$(call stitched_db,$(1)) NETLIST_OUT=$(CHECKS)/$(1)/stitched.v \
-	  $(call layout_step,scripts/write_netlist.tcl,$(CHECKS)/$(1)/stitched.log) || { tail -20 $(CHECKS)/$(1)/stitched.log; exit 1; }
+	@rm -f $(CHECKS)/$(1)/netlist.v $(2)
+	NETLIST_DB=$(call level_db,$(1)) NETLIST_OUT=$(CHECKS)/$(1)/netlist.v NETLIST_SPEF=$(2) ASAP7_DIR=$(ASAP7_DIR) \
+	  $(call layout_step,scripts/write_netlist.tcl,$(CHECKS)/$(1)/netlist.log) || { tail -20 $(CHECKS)/$(1)/netlist.log; exit 1; }
 endef
 
 # $(call scan_shift,OUT,TOP,NETLISTS,MODELS)
@@ -34,33 +42,33 @@ endef
 SLICE_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_32x46.sv
 TILE_MODELS := $(SLICE_MODELS) rtl/models/fakeregfile_64x64.sv
 CHECK_RTL = $(filter-out rtl/lib/xbar_pkg.sv,$(wildcard rtl/lib/*.sv)) $(wildcard rtl/slice/*.sv rtl/tile/*.sv)
+SLICE_NETLIST = $(call level_netlist,xbar_slice)
+TILE_NETLIST = $(call level_netlist,xbar_tile)
 
-.PHONY: checks scan_shift fourstate check_targets flat_timing xbar_slice.netlist xbar_tile.netlist \
+.PHONY: checks scan_shift fourstate check_targets flat_timing budgets xbar_slice.netlist xbar_tile.netlist \
   xbar_slice.scan_shift xbar_tile.scan_shift xbar_slice.fourstate xbar_tile.fourstate \
-  scan_shift.netlist fourstate.sources
+  scan_shift.netlist fourstate.sources flat_timing.placed
 checks: scan_shift fourstate check_targets flat_timing
 scan_shift: xbar_slice.scan_shift xbar_tile.scan_shift
 fourstate: xbar_tile.fourstate xbar_slice.fourstate
 
-# stitched netlists of the placed databases
-xbar_slice.netlist: FORCE
-	$(call write_netlist,xbar_slice)
-
-xbar_tile.netlist: FORCE
-	$(call write_netlist,xbar_tile)
+# netlists of the placed databases, where a level is not finished
+xbar_slice.netlist xbar_tile.netlist: %.netlist: FORCE
+	$(if $(filter $(CHECKS)/%,$(call level_netlist,$*)),$(call write_netlist,$*),@echo "$* netlist: $(call level_netlist,$*)")
 
 # scan shift through every chain, the tile's through its four slices
 xbar_slice.scan_shift: xbar_slice.netlist
-	$(call scan_shift,$(CHECKS)/xbar_slice/scan_shift,xbar_slice,$(CHECKS)/xbar_slice/stitched.v,$(SLICE_MODELS))
+	$(call scan_shift,$(CHECKS)/xbar_slice/scan_shift,xbar_slice,$(SLICE_NETLIST),$(SLICE_MODELS))
 
 xbar_tile.scan_shift: xbar_tile.netlist xbar_slice.netlist
-	$(call scan_shift,$(CHECKS)/xbar_tile/scan_shift,xbar_tile,$(CHECKS)/xbar_tile/stitched.v $(CHECKS)/xbar_slice/stitched.v,$(TILE_MODELS))
+	$(call scan_shift,$(CHECKS)/xbar_tile/scan_shift,xbar_tile,$(TILE_NETLIST) $(SLICE_NETLIST),$(TILE_MODELS))
 
 # any netlist by hand: make scan_shift.netlist NETLIST="TOP.v BLOCK.v" TOP=NAME OUT=DIR
 scan_shift.netlist: FORCE
 	$(call scan_shift,$(OUT),$(TOP),$(NETLIST),$(TILE_MODELS))
 
-# four-state resets: the tile's RTL, and the slice's synthesized netlist
+# Four-state resets: the tile's RTL, and the slice's synthesized netlist. The stitched netlist is
+# left out, since there the scan outputs carry unreset data registers.
 xbar_tile.fourstate: FORCE
 	$(call fourstate,$(CHECKS)/xbar_tile/fourstate,xbar_tile,--rtl $(CHECK_RTL) --models $(wildcard rtl/models/*.sv))
 
@@ -72,22 +80,71 @@ xbar_slice.fourstate: FORCE
 fourstate.sources: FORCE
 	$(call fourstate,$(OUT),$(LEVEL),$(SOURCES))
 
-# targets that sign-off does not measure
-TILE_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/xbar_tile/,finish.def route.def cts.def place.def)))
-TILE_SLICE_LEF = $(firstword $(wildcard $(BUILD)/xbar_slice/views/xbar_slice.lef $(BUILD)/xbar_tile/abstract/xbar_slice.lef))
-check_targets: $(if $(call stitched_db,xbar_slice),xbar_slice.netlist) $(if $(call stitched_db,xbar_tile),xbar_tile.netlist) FORCE
-	python3 scripts/check_targets.py --build $(BUILD) --signoff $(BUILD)/signoff \
-	  $(if $(TILE_DEF),--tile-def $(TILE_DEF)) $(if $(TILE_SLICE_LEF),--slice-lef $(TILE_SLICE_LEF)) \
-	  $(if $(wildcard $(CHECKS)/xbar_tile/stitched.v),--tile-netlist $(CHECKS)/xbar_tile/stitched.v) \
-	  $(if $(wildcard $(CHECKS)/xbar_slice/stitched.v),--slice-netlist $(CHECKS)/xbar_slice/stitched.v)
+# Timing of the slice pins in the placed top, one session a mode and corner: first the mean clock
+# arrival inside the slice, then the top with the slice's views.
+SLICE_SPEF ?= $(BUILD)/xbar_slice/final.spef
+TILE_SPEF ?= $(if $(xbar_tile_db),,$(wildcard $(BUILD)/xbar_tile/final.spef))
+BUDGETS := $(CHECKS)/budgets
+budget_env = BUDGET_MODE=$(1) BUDGET_CORNER=$(2) ASAP7_DIR=$(ASAP7_DIR)
 
-# flat timing of both levels from their sign-off runs, one session a mode
-flat_timing: flat_timing.func flat_timing.shift
-flat_timing.%: FORCE
-	@mkdir -p $(CHECKS)/flat_timing
-	FLAT_MODE=$* FLAT_TILE_OUT=$(BUILD)/signoff/xbar_tile FLAT_SLICE_OUT=$(BUILD)/signoff/xbar_slice ASAP7_DIR=$(ASAP7_DIR) \
-	  $(call layout_step,scripts/flat_timing.tcl,$(CHECKS)/flat_timing/$*.log) \
-	  || { tail -20 $(CHECKS)/flat_timing/$*.log; exit 1; }
-	grep -E '^(flat|FLAT)' $(CHECKS)/flat_timing/$*.log
+budgets: FORCE
+	@mkdir -p $(BUDGETS)
+	@rm -f $(BUDGETS)/*.txt
+	@test -n "$(call level_db,xbar_tile)" || { echo "no placed database of xbar_tile under $(BUILD)/xbar_tile"; exit 1; }
+	@set -e; $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	  echo "budgets $(mode) $(corner)"; \
+	  BUDGET_LEVEL=xbar_slice BUDGET_OUT=$(BUDGETS)/slice_$(mode)_$(corner).txt $(call budget_env,$(mode),$(corner)) \
+	    BUDGET_SLICE_NETLIST=$(SLICE_NETLIST) BUDGET_SLICE_SPEF=$(SLICE_SPEF) \
+	    $(call layout_step,scripts/port_budgets.tcl,$(BUDGETS)/slice_$(mode)_$(corner).log) \
+	    || { tail -20 $(BUDGETS)/slice_$(mode)_$(corner).log; exit 1; }; \
+	  BUDGET_LEVEL=xbar_tile BUDGET_OUT=$(BUDGETS)/$(mode)_$(corner).txt $(call budget_env,$(mode),$(corner)) \
+	    BUDGET_TILE_DB=$(call level_db,xbar_tile) BUDGET_TILE_SPEF=$(TILE_SPEF) \
+	    BUDGET_SLICE_LIB=$(BUILD)/xbar_slice/views/xbar_slice_$(corner).lib \
+	    BUDGET_LATENCY=$(BUDGETS)/slice_$(mode)_$(corner).txt \
+	    $(call layout_step,scripts/port_budgets.tcl,$(BUDGETS)/$(mode)_$(corner).log) \
+	    || { tail -20 $(BUDGETS)/$(mode)_$(corner).log; exit 1; };))
+
+# Targets that sign-off does not measure. A missing input leaves its target unmeasured, which fails.
+TILE_DEF = $(or $(wildcard $(basename $(xbar_tile_db)).def),$(firstword $(wildcard $(addprefix $(BUILD)/xbar_tile/,final.def route.def cts.def place.def))))
+TILE_SLICE_LEF = $(firstword $(wildcard $(BUILD)/xbar_slice/views/xbar_slice.lef $(BUILD)/xbar_tile/abstract/xbar_slice.lef))
+check_targets: FORCE
+	-@$(MAKE) -k --no-print-directory -f tools/tools.mk -f scripts/checks.mk xbar_slice.netlist xbar_tile.netlist budgets
+	python3 scripts/check_targets.py --build $(BUILD) --signoff $(BUILD)/signoff --budgets $(BUDGETS) --flat $(FLAT) \
+	  $(if $(TILE_DEF),--tile-def $(TILE_DEF)) $(if $(TILE_SLICE_LEF),--slice-lef $(TILE_SLICE_LEF)) \
+	  $(if $(wildcard $(TILE_NETLIST)),--tile-netlist $(TILE_NETLIST)) \
+	  $(if $(wildcard $(SLICE_NETLIST)),--slice-netlist $(SLICE_NETLIST))
+
+# Flat timing of both levels from their final netlists and extractions, the slice's under each of
+# its four instances, in one session a mode and corner.
+FLAT_TILE_NETLIST ?= $(BUILD)/xbar_tile/final.v
+FLAT_TILE_SPEF ?= $(BUILD)/xbar_tile/final.spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/xbar_slice/final.v
+FLAT_SLICE_SPEF ?= $(BUILD)/xbar_slice/final.spef
+FLAT := $(CHECKS)/flat_timing
+FLAT_RUNS := $(foreach mode,$(MODES),$(addprefix flat_timing.$(mode).,$(CORNERS)))
+
+# every session runs, and the target fails at the end if one did not pass
+flat_timing:
+	@mkdir -p $(FLAT); rm -f $(FLAT)/*.figures $(FLAT)/*.log; failed=""; \
+	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory -f tools/tools.mk -f scripts/checks.mk $$run || failed="$$failed $$run"; done; \
+	grep -h '^flat .* worst\|^flat .* clock mean' $(FLAT)/*.log || true; \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi
+
+$(FLAT_RUNS): flat_timing.%: FORCE
+	@mkdir -p $(FLAT)
+	FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) ASAP7_DIR=$(ASAP7_DIR) \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TILE_WIRES=$(FLAT_TILE_WIRES) \
+	  FLAT_FIGURES=$(FLAT)/$(subst .,_,$*).figures \
+	  $(call layout_step,scripts/flat_timing.tcl,$(FLAT)/$(subst .,_,$*).log) \
+	  || { grep -h '^flat\|^FLAT' $(FLAT)/$(subst .,_,$*).log | tail -30; exit 1; }
+	@grep -h '^FLAT' $(FLAT)/$(subst .,_,$*).log
+
+# Before the top is finished: its placed database as a netlist, with wires estimated from the
+# placement. The figures are estimates and the run is no sign-off.
+flat_timing.placed: FORCE
+	$(call write_netlist,xbar_tile,$(CHECKS)/xbar_tile/estimate.spef)
+	$(MAKE) --no-print-directory -f tools/tools.mk -f scripts/checks.mk flat_timing \
+	  FLAT_TILE_NETLIST=$(CHECKS)/xbar_tile/netlist.v FLAT_TILE_SPEF=$(CHECKS)/xbar_tile/estimate.spef FLAT_TILE_WIRES=estimated
 
 FORCE:
