@@ -51,7 +51,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uniform +seed=3",
+      "+test=alternate",
+      "+test=slice_pairs",
+      "+test=backlog",
+      "+test=long_offset",
+      "+test=full",
+      "+test=latency",
+      "+test=core_reset +seed=5",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -594,6 +594,10 @@ module xbar_tile_tb;
     fbus_in <= next;
   endfunction
 
+  // The design's assertions stay off until the power-up reset has reached every unit, since each
+  // unit's reset is a flop with no start value of its own until then.
+  initial $assertoff;
+
   // core clock: monitors first, then the stimulus of the next cycle
   int watchdog_limit = 200000;
 
@@ -602,6 +606,7 @@ module xbar_tile_tb;
     if (!core_rst_n) begin
       if (cycle >= core_fall_cycle + CORE_RESET_QUIET) begin
         if (crd_ret != '0) fail("crd_ret during core reset");
+        if (!reset_acted) $asserton;
         reset_acted = 1'b1;
       end else if (reset_acted) begin
         check_late_credits();
@@ -810,12 +815,30 @@ module xbar_tile_tb;
 
   task automatic wait_settled();
     int waited;
+    logic order_failed;
     waited = 0;
+    order_failed = 1'b0;
     settled = 1'b0;
     forever begin
       logic full;
       @(posedge core_clk);
       waited++;
+
+      // the initial fill of a column alternates between its two rows, one credit each
+      for (int s = 0; s < SLICES; s++)
+        for (int c = 0; c < COLUMNS; c++) begin
+          int row_a;
+          int row_b;
+          row_a = returned[ROWS * s][c];
+          row_b = returned[ROWS * s + 1][c];
+          if (!order_failed && sent_beats[ROWS * s][c] == 0 && sent_beats[ROWS * s + 1][c] == 0 &&
+              (row_a > row_b + 1 || row_b > row_a + 1)) begin
+            fail($sformatf("stream %0d: initial credits of inputs %0d and %0d do not alternate (%0d and %0d)", c,
+                           ROWS * s, ROWS * s + 1, row_a, row_b));
+            order_failed = 1'b1;
+          end
+        end
+
       full = 1'b1;
       for (int r = 0; r < INPUTS; r++)
         for (int c = 0; c < COLUMNS; c++) if (returned[r][c] != CREDITS) full = 1'b0;
@@ -1116,6 +1139,28 @@ module xbar_tile_tb;
     wait_drain(200);
     queue_packet(5, 3, 1536, cycle + 10);
     wait_drain(400);
+
+    // Input 0 fills six crosspoints in turn until it has no credit for each, so that every last
+    // packet end waits for a free segment. The streams then start in one cycle, and the waiting
+    // completions of the six columns fall into the same cycle of the slice's packet count.
+    for (int c = 0; c < 6; c++) ready_mode[c] = READY_LOW;
+    for (int c = 0; c < 6; c++) begin
+      quiet = 0;
+      last = returned[0][c];
+      while (quiet < 150) begin
+        if (!busy[0] && tx_queue[0].size() == 0 && credits[0][c] > 0) queue_packet(0, c, 64, 0);
+        wait_cycles(1);
+        if (returned[0][c] == last) quiet++;
+        else quiet = 0;
+        last = returned[0][c];
+      end
+      if (credits[0][c] != 0 || busy[0])
+        fail($sformatf("input 0 stream %0d: %0d credits left while stalled", c, credits[0][c]));
+    end
+    for (int c = 0; c < 6; c++) ready_mode[c] = READY_HIGH;
+    wait_drain(2000);
+    check_credits_home();
+    csr_expect(ADDR_SLICE_PACKETS, 32'(packets_sent[0] + packets_sent[1]));
   endtask
 
   // single packets into idle streams from every slice
