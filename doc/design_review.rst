@@ -219,8 +219,9 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic. The testbench kills 28 and 19 of them, above the check's
-bars of 26 and 14. Three survive and stand as known gaps of the testbench.
+in control logic. At the top the testbench kills 28 and 19 of them, above the
+check's bars of 26 and 14. Three survive and stand as known gaps of the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +242,40 @@ bars of 26 and 14. Three survive and stand as known gaps of the testbench.
      - the test enable of one clock gate held at 0
      - It shows only with ``test_mode`` at 1, which functional use never
        applies. Only a scan test of the netlist can show it, and none is run.
+
+The slice's draw, run through the top's twelve tests, kills 25 of 30 and 16
+of 20. The control bar passes, and the overall bar of 26 is missed by one,
+which ``signoff/pending`` lists. The five survivors stand as known gaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - why no test shows it
+   * - 1
+     - ``low_left`` inverted in the room term of ``xbar_sequencer``
+     - The changed states cannot be reached: while a carry is held a low half
+       is always pending, and a word read with a single beat leaves the read
+       position odd, so the re-read already gives room.
+   * - 7
+     - a constant bit of the reset value of ``xbar_chain_stage`` inverted
+     - The reset value is never passed south. After a reset each slice is held
+       for ``SKEW_BASE`` plus its index cycles and overwrites its stage one
+       cycle before the slice below loads it, and the FIFO does not write in
+       that cycle.
+   * - 12
+     - the descriptor RAM's read enable in ``xbar_bank`` held at 1
+     - The extra reads are never used, since every consumer is selected by a
+       registered read flag. It costs power only.
+   * - 13
+     - one descriptor read of ``xbar_sequencer`` delayed
+     - The delay is one to three cycles, within the specification's latency
+       bounds, and no run turned it into a gap. A directed case needs both
+       rows of one column reading descriptors across a segment boundary at
+       full rate, and is not written.
+   * - 24
+     - one descriptor write of ``xbar_xp_writer`` delayed
+     - As for 13, the delay stays within the latency bounds in every run,
+       six further seeds of six tests included.
