@@ -27,7 +27,9 @@ puts "figure router_violations $violations"
 estimate_parasitics -placement
 source_hook detail
 report_stage detail
-if {$violations > 0} {
+# A first pass may go on with violations when asked to, so that sign-off sees the layout; they
+# stay in the report and in the figures.
+if {$violations > 0 && $::env(FLOW_ALLOW_VIOLATIONS) != 1} {
   write_db $::env(FLOW_OUT).violations.odb
   error "$violations violations after detailed routing, see $violations_report"
 }

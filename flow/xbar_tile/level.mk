@@ -9,12 +9,15 @@ TILE_MACROS := fakeregfile_64x64
 TILE_SLICE_VIEWS := $(if $(wildcard $(SLICE)/views/xbar_slice.lef),$(SLICE)/views,$(TILE)/abstract)
 TILE_SLICE_FILES := $(addprefix $(TILE_SLICE_VIEWS)/,xbar_slice.lef xbar_slice_slow.lib xbar_slice_fast.lib)
 
-tile_env = FLOW_NETLIST=$(TILE)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports \
+# 1 lets a first pass of the top go on from detailed routing with violations
+TILE_ALLOW_VIOLATIONS ?= 0
+
+tile_env = FLOW_ALLOW_VIOLATIONS=$(TILE_ALLOW_VIOLATIONS) FLOW_NETLIST=$(TILE)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports \
   FLOW_IN=$(TILE)/$(1).odb FLOW_OUT=$(TILE)/$(2) FLOW_SLICE_LEF=$(TILE_SLICE_VIEWS)/xbar_slice.lef \
   FLOW_SLICE_LIB_SLOW=$(TILE_SLICE_VIEWS)/xbar_slice_slow.lib FLOW_SLICE_LIB_FAST=$(TILE_SLICE_VIEWS)/xbar_slice_fast.lib
 
 .PHONY: xbar_tile.synth xbar_tile.floorplan xbar_tile.place xbar_tile.cts xbar_tile.route xbar_tile.abstract \
-  xbar_tile.detail xbar_tile.finish xbar_tile.gds xbar_tile.pictures
+  xbar_tile.detail xbar_tile.repair xbar_tile.finish xbar_tile.gds xbar_tile.pictures
 synth: xbar_tile.synth
 floorplan: xbar_tile.floorplan
 place: xbar_tile.place
@@ -30,6 +33,7 @@ xbar_tile.place: $(TILE)/place.odb
 xbar_tile.cts: $(TILE)/cts.odb
 xbar_tile.route: $(TILE)/route.odb
 xbar_tile.detail: $(TILE)/detail.odb
+xbar_tile.repair: $(TILE)/repair.odb
 xbar_tile.finish: $(TILE)/finish.odb
 xbar_tile.gds: $(TILE)/final.gds
 xbar_tile.pictures: $(TILE)/place.png $(TILE)/place_band.png
@@ -88,17 +92,24 @@ $(TILE)/route.odb $(TILE)/route.def &: $(TILE)/route.inputs
 	  || { tail -20 $(TILE)/route.log; exit 1; }
 
 $(TILE)/detail.inputs: $(TILE)/route.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/detail.tcl FORCE
-	$(call stamp_inputs)
+	$(call stamp_inputs,$(TILE_ALLOW_VIOLATIONS))
 
 $(TILE)/detail.odb $(TILE)/detail.def &: $(TILE)/detail.inputs
 	$(call tile_env,route,detail) $(call layout_step,flow/xbar_tile/detail.tcl,$(TILE)/detail.log) \
 	  || { tail -20 $(TILE)/detail.log; exit 1; }
 
-$(TILE)/finish.inputs: $(TILE)/detail.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/finish.tcl FORCE
+$(TILE)/repair.inputs: $(TILE)/detail.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/repair.tcl FORCE
+	$(call stamp_inputs,$(TILE_ALLOW_VIOLATIONS))
+
+$(TILE)/repair.odb $(TILE)/repair.def &: $(TILE)/repair.inputs
+	$(call tile_env,detail,repair) $(call layout_step,flow/xbar_tile/repair.tcl,$(TILE)/repair.log) \
+	  || { tail -20 $(TILE)/repair.log; exit 1; }
+
+$(TILE)/finish.inputs: $(TILE)/repair.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/finish.tcl FORCE
 	$(call stamp_inputs)
 
 $(TILE)/finish.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/finish.inputs
-	$(call tile_env,detail,finish) $(call layout_step,flow/xbar_tile/finish.tcl,$(TILE)/finish.log) \
+	$(call tile_env,repair,finish) $(call layout_step,flow/xbar_tile/finish.tcl,$(TILE)/finish.log) \
 	  || { tail -20 $(TILE)/finish.log; exit 1; }
 
 # GDS of the top with the slice's own GDS in place of its view

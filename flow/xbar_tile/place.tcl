@@ -6,21 +6,32 @@ read_sdc $::env(FLOW_SDC)
 set_kit_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# a first placement by wire length places the flops for the chains
+source [file dirname [info script]]/stages.tcl
+
+# a first placement by wire length places the flops for the chains, with the register block held
+# in the band
 global_placement -skip_io -density 0.6
+move_named {{^u_regs\.} {^u_reg_port\.}} {430 20 520 130}
 set block [ord::get_db_block]
 stitch_top_chains [split_chain_heads $block scan_out 16] scan_out $sync_pattern
 
-# every tile port gets a buffer in the edge strip or the band
+# every tile port gets a buffer
 buffer_ports -inputs -outputs
-
+block_strips [east_strips $slice_pattern]
 global_placement -routability_driven -density 0.7
 
-# the stages between the band and the far slices stand midway: the register bus, the slices'
-# reset, the grant lines, the middle stages of the events and the egress count pulses
-source [file dirname [info script]]/stages.tcl
-place_midway {{^g_rb\[\d\]\.} {^slice_rst_line\[\d+\]} {^u_skew_pipe\.g_slice\[\d\]\.} {^g_event\[\d\]\.}
-  {^packet_taken_q\[}} 10
+# The stages between the band and the far slices stand midway: the register bus, the slices'
+# reset, the grant lines, the middle stages of the events and the egress count pulses. The gates
+# between the stages then follow them, since they were placed beside the stages' first places.
+set stages [place_midway {{^g_rb\[\d\]\.} {^slice_rst_line\[\d+\]} {^u_skew_pipe\.g_slice\[\d\]\.} {^g_event\[\d\]\.}
+  {^packet_taken_q\[}} 10]
+foreach inst $stages {
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -routability_driven -density 0.7
+foreach inst $stages {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 # The top's long nets cross the slices on M5 to M7, and its other nets are short, so its wires are
@@ -30,6 +41,8 @@ set_wire_rc -signal -layer M6
 set long_nets [long_nets 150]
 puts "[llength $long_nets] nets longer than 150 um"
 source_hook long_nets
+
+keep_crossing_nets $slice_pattern $stages
 
 estimate_parasitics -placement
 repair_design

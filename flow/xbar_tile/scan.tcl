@@ -11,6 +11,18 @@ proc split_chain_heads {block scan_out chains} {
         set driver $iterm
       }
     }
+
+    # a port buffer in between goes, since the chain's own buffer will drive the port
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock] && [[$driver getInst] findITerm A] ne "NULL"} {
+      set port_buffer [$driver getInst]
+      set driver ""
+      foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      odb::dbInst_destroy $port_buffer
+    }
     if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
       error "${scan_out}\[$chain\] is not driven by a slice"
     }
