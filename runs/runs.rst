@@ -218,3 +218,35 @@ typical-only views are estimates.
      - -
      - 0
      - -
+   * - `2026-12-25-slice-clock <2026-12-25-slice-clock.rst>`_ (rebuilt slice)
+     - repair, finish, GDS, views
+     - 10.0
+     - 0
+     - 6.3
+     - 1 edge, one track
+     - 0
+     - 16,695
+   * - `2026-12-25-tile-hops <2026-12-25-tile-hops.rst>`_ (run r19)
+     - placement
+     - -30.3
+     - -45
+     - 2.5
+     - -
+     - -
+     - 22,533
+   * - `2026-12-25-tile-hops <2026-12-25-tile-hops.rst>`_ (run r19)
+     - clock tree
+     - -127.1
+     - -38,172
+     - -80.4
+     - -
+     - -
+     - 23,098
+   * - `2026-12-25-tile-hops <2026-12-25-tile-hops.rst>`_ (run r19)
+     - global route
+     - -229.7
+     - -91,738
+     - -93.7
+     - 637 gcell edges
+     - -
+     - 23,098
