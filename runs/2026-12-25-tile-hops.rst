@@ -154,9 +154,21 @@ cause of the later tree was not traced.
 What was not done
 -----------------
 
-Detailed routing was started once, on a placement like r16 with 2,366
-overflowing edges. Its violations rose from 255,117 after the first pass to
-408,066 in the third, and the run was stopped. The top has no detailed
+Detailed routing was started twice and stopped when it did not converge.
+On a placement like r16 (2,366 overflowing edges) its violations rose from
+255,117 after the first pass to 408,066 in the third. On r19 (637 edges) they
+fell from 519,317 after the first routing to 32,202 in the fourth iteration
+and rose again to 485,218 in the ninth, of which 430,064 were shorts on M6::
+
+    Viol/Layer      M2   V2   M3   V3   M4   V4    M5    V5      M6    V6     M7
+    Cut Spacing      0   13    0  322    0  555     0  4426       0  6486      0
+    Metal Spacing  262    0  190    0  494    0  1722     0   20944     0   1206
+    Short          188    0  391    0  720    0  5449     0  430064     0  11725
+
+Shorts on M6 at that scale point to something systematic, such as the
+slice's abstract (which blocks M1 to M6 over the whole slice) or the top's
+M6 straps in the channels, rather than to congestion; their places were not
+looked at, since the router writes its report only at the end. The top has no detailed
 routing, GDS or sign-off run. The egress ready paths into the FIFOs' output
 clock gates still miss after the tree (-74 ps in r9), since a clock gate's
 clock arrives ahead of its registers, and the register block's own paths
