@@ -165,10 +165,25 @@ and rose again to 485,218 in the ninth, of which 430,064 were shorts on M6::
     Metal Spacing  262    0  190    0  494    0  1722     0   20944     0   1206
     Short          188    0  391    0  720    0  5449     0  430064     0  11725
 
-Shorts on M6 at that scale point to something systematic, such as the
-slice's abstract (which blocks M1 to M6 over the whole slice) or the top's
-M6 straps in the channels, rather than to congestion; their places were not
-looked at, since the router writes its report only at the end. The top has no detailed
+A third try (r20) routed r19's clock-tree database again with the M5 to M7
+layer setting of the long nets taken off, in global and detailed routing.
+Global routing then left 459 edges over, and the first routing still had
+257,286 shorts on M6 among 327,745 violations, so the layer setting is not
+the cause. The router's interim report had 15,129 shorts on M6, every one
+between two signal nets, none against the slices or the straps, and 14,000
+of them in the channel above ``u_slice3`` at its two ends (x under 100 um and
+over 450 um) with most of the rest in the channel above ``u_slice1``::
+
+    (450-500, 350-375)  4,210     (0-50, 350-375)     3,391
+    (50-100, 350-375)   3,486     (500-527, 350-375)  1,699
+
+That channel carries the foreign bus's second stage (1,088 flops), the
+column chain from ``u_slice2`` to ``u_slice3`` and the event and grant
+stages of the three northern slices, whose wires run along it from their
+slice pins to stages placed midway towards the band. Global routing
+understates its demand on M6. Lightening that channel (stages at their
+pins' x, fewer stages in it) is the next step; the plan's 12 um channel may
+have to be revisited. The top has no detailed
 routing, GDS or sign-off run. The egress ready paths into the FIFOs' output
 clock gates still miss after the tree (-74 ps in r9), since a clock gate's
 clock arrives ahead of its registers, and the register block's own paths
