@@ -58,8 +58,17 @@ on this layout. By the time this record was written it had reported::
             fail pending/*: nothing fails under the pending row xbar_slice:gatesim: remove the row
 
 Gate-level simulation passed from every start state; the row is gone (the
-cause was the bench, see the bench's commit). DRC ran in 229 windows, of
-which 99 had finished after two hours, so the run's remaining checks had not
-reported. A second run of the timing and layout checks alone
+cause was the bench, see the bench's commit). Later the run reported::
+
+    PASS  grid         7 of 7 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row xbar_slice:drc: remove the row
+            note: the deck ran on 229 of the die's 1144 windows; --seed draws others
+            note: 112268 markers lie in 13 rules that stock blocks break too, and are not judged
+
+so DRC passes on the 229 windows that the deck drew, and its row is gone.
+The deck took 2.8 hours for those windows on three processes. A second run of the timing and layout checks alone
 (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,macros,grid,power,ir``)
 was started beside it; its result is below where it finished in time.
