@@ -71,4 +71,21 @@ cause was the bench, see the bench's commit). Later the run reported::
 so DRC passes on the 229 windows that the deck drew, and its row is gone.
 The deck took 2.8 hours for those windows on three processes. A second run of the timing and layout checks alone
 (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,macros,grid,power,ir``)
-was started beside it; its result is below where it finished in time.
+was started beside it. By the time of recording it had reported::
+
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row xbar_slice:electrical: remove the row
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 32 of 127505 loaded nets have no or partial parasitics (unrouted or open?): scan_out[0], scan_out[10], ...
+
+The clock buffer slews now pass, so the electrical row is gone, and setup and
+hold pass in every mode at every corner. The parasitics check reads the 16
+``scan_out`` nets and 16 others as without or with partial parasitics at
+every corner. The final DEF routes ``scan_out[0]`` from its scan buffer to
+the pin (M2 to M5), and the SPEF's resistor chain for it runs from the
+buffer's output to the port, so the cause is not yet found; the miss is
+listed. Power and IR had not reported.
