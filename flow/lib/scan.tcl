@@ -131,6 +131,13 @@ proc get_output_net {block inst} {
   return $net
 }
 
+# A port bit's buffer is named without brackets: a name with an index inside it reached the
+# extracted SPEF escaped, where timing did not find it, and both of its nets were read without
+# parasitics.
+proc scan_buffer_name {port_name} {
+  return "[string map {[ _ ] {}} $port_name]_scan_buffer"
+}
+
 # the port's net loses its tie and gets a buffer from the chain's last output
 proc drive_port {block name net} {
   set port_net [get_port_net $block $name]
@@ -143,7 +150,7 @@ proc drive_port {block name net} {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_scan_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [scan_buffer_name $name]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 }
