@@ -34,6 +34,9 @@ foreach inst $stages {
 }
 detailed_placement
 
+# every register now stands where it stays: the chains are stitched again by the final places
+restitch_top_chains {u_slice\d} scan_out 16 $sync_pattern
+
 # The top's long nets cross the slices on M5 to M7, and its other nets are short, so its wires are
 # estimated with M6's values. With the kit's mean of the lower layers, repair buffered each
 # 226 um hop between channels as a 1,200 um detour round the slice below it.
@@ -42,7 +45,7 @@ set long_nets [long_nets 150]
 puts "[llength $long_nets] nets longer than 150 um"
 source_hook long_nets
 
-keep_crossing_nets $slice_pattern $stages
+keep_crossing_nets $slice_pattern
 
 estimate_parasitics -placement
 repair_design

@@ -83,7 +83,58 @@ proc stitch_top_chains {heads scan_out sync_pattern} {
         set previous [get_output_net $block $inst]
       }
     }
-    drive_port $block "${scan_out}\[$chain\]" $previous
+    set port_buffer [$block findInst [scan_buffer_name "${scan_out}\[$chain\]"]]
+    if {$port_buffer eq "NULL"} {
+      drive_port $block "${scan_out}\[$chain\]" $previous
+    } else {
+      [$port_buffer findITerm A] connect $previous
+    }
   }
   puts "scan: $count units in $chains chains after the slices"
+}
+
+# Once every register has its final place, the top's chains are cut and stitched again in the same
+# way, so that no link runs from a register's first place to where a later step moved it: the
+# stages placed midway took their chain links along the channels with them, and the repairs then
+# buffered those links along the channel above u_slice3.
+proc restitch_top_chains {slice_inst_pattern scan_out chains sync_pattern} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        incr cut
+      }
+    }
+  }
+  set heads {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port_buffer [$block findInst [scan_buffer_name "${scan_out}\[$chain\]"]]
+    if {$port_buffer eq "NULL"} {
+      error "the buffer of ${scan_out}\[$chain\] is missing"
+    }
+    [$port_buffer findITerm A] disconnect
+    set head NULL
+    foreach net [$block getNets] {
+      if {[regexp "^${slice_inst_pattern}_scan_head_${chain}\$" [$net getName]]} {
+        set head $net
+      }
+    }
+    if {$head eq "NULL"} {
+      error "head net of chain $chain not found"
+    }
+    lappend heads $head
+  }
+  # scan outputs that are left without a load
+  set removed 0
+  foreach net [$block getNets] {
+    if {[string match *_scan_QN [$net getName]] && [$net getITermCount] == 1} {
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $cut links cut, $removed idle scan outputs removed"
+  stitch_top_chains $heads $scan_out $sync_pattern
 }

@@ -234,28 +234,34 @@ proc move_named {patterns box_um} {
   return $moved
 }
 
-# Hops between pipeline stages that cross a whole slice run on M7 from one channel to the next. The
-# repairs keep off them, since their buffers could only stand at the channels' ends, where they
-# crowded the channel above u_slice3. An inverter or buffer that drives such a net is sized for the
-# wire. A register or gate gets a buffer beside it for its far loads instead, and that buffer's net
-# is kept. Only nets that a stage or a gate on a stage's output drives are kept, and none with more
-# than four loads.
-proc keep_crossing_nets {slice_pattern stages} {
+# the middle of the channel above a slice, by the region's index
+proc channel_middle {spans region} {
+  expr {([lindex $spans [expr {$region - 1}] 1] + [lindex $spans $region 0]) / 2}
+}
+
+# the gap between slices, counted from the south, that a height lies in
+proc region_of {spans y} {
+  set region 0
+  foreach span $spans {
+    if {$y >= [lindex $span 1]} {
+      incr region
+    }
+  }
+  return $region
+}
+
+# Nets that cross a whole slice run on M7 from one channel to the next. The repairs keep off them,
+# since their buffers could only stand in the strips beside the slices and at the channels' ends,
+# where such buffer chains crowded the channel above u_slice3 (the router's shorts on M6 stood at
+# both of its ends). An inverter or buffer that drives such a net is sized for the wire. Any other
+# driver, a slice pin among them, gets a buffer beside it for the far loads in each channel, and that
+# buffer's net is kept. Loads further away get a repeater in each channel between. A group is kept
+# only while its last hop stays within max_um: one net kept across two slices and along a channel
+# to six registers (180 fF) took 909 ps. Nets with more than eight loads are left to the repairs.
+proc keep_crossing_nets {slice_pattern {max_um 300}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
-  # the stages and the gates on their outputs
-  set members [dict create]
-  foreach inst $stages {
-    dict set members [$inst getName] 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          dict set members [[$load getInst] getName] 1
-        }
-      }
-    }
-  }
   set spans {}
   foreach inst [$block getInsts] {
     if {[regexp $slice_pattern [$inst getName]]} {
@@ -263,57 +269,94 @@ proc keep_crossing_nets {slice_pattern stages} {
       lappend spans [list [$box yMin] [$box yMax]]
     }
   }
+  set spans [lsort -integer -index 0 $spans]
   set kept {}
   set buffered 0
+  set refused 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 5 || [$net getBTermCount] > 0 || [$net isDoNotTouch]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 9 || [$net getBTermCount] > 0 || [$net isDoNotTouch]} {
       continue
     }
     set driver NULL
     set loads {}
-    set block_pin 0
+    set block_load 0
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set block_pin 1
-      } elseif {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
       } else {
         lappend loads $iterm
       }
     }
-    if {$block_pin || $driver eq "NULL" || ![llength $loads] || ![dict exists $members [[$driver getInst] getName]]} {
+    if {$block_load || $driver eq "NULL" || ![llength $loads]} {
       continue
     }
-    set driver_y [[$driver getBBox] yMin]
-    set far {}
+    set driver_box [$driver getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set driver_region [region_of $spans $driver_y]
+
+    # the far loads by the channel or band they stand in; a group more than one slice away gets a
+    # repeater at the driver's x in each channel between, and each group is kept only while the
+    # wire of its last hop stays short enough for one driver
+    set groups [dict create]
     set near 0
     foreach iterm $loads {
-      set y [[$iterm getBBox] yMin]
-      set crossing 0
-      foreach span $spans {
-        if {min($y, $driver_y) <= [lindex $span 0] && max($y, $driver_y) >= [lindex $span 1]} {
-          set crossing 1
-        }
-      }
-      if {$crossing} {
-        lappend far $iterm
+      set box [$iterm getBBox]
+      set region [region_of $spans [$box yMin]]
+      if {$region != $driver_region} {
+        dict lappend groups $region $iterm
       } else {
         incr near
       }
     }
-    if {![llength $far]} {
+    set kept_groups [dict create]
+    dict for {region group} $groups {
+      set xs [list $driver_x]
+      if {abs($region - $driver_region) == 1} {
+        set ys [list $driver_y]
+      } else {
+        set ys [list [expr {$region > $driver_region ? [lindex $spans [expr {$region - 1}] 0] : [lindex $spans $region 1]}]]
+      }
+      foreach iterm $group {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+      if {$length <= $max_um} {
+        dict set kept_groups $region $group
+      } else {
+        incr near [llength $group]
+        incr refused
+      }
+    }
+    if {![dict size $kept_groups]} {
       continue
     }
-    if {$near == 0 && [regexp {^(INV|BUF)x} [[[$driver getInst] getMaster] getName]]} {
+    set hops [expr {abs([lindex [dict keys $kept_groups] 0] - $driver_region)}]
+    if {$near == 0 && [dict size $kept_groups] == 1 && $hops == 1
+        && [regexp {^(INV|BUF)x} [[[$driver getInst] getMaster] getName]]} {
       lappend kept $net
       continue
     }
-    set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    lassign [[$driver getInst] getLocation] x y
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name hop -net_name hop]
-    lappend kept [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-    incr buffered
+    dict for {region group} $kept_groups {
+      set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set step [expr {$region > $driver_region ? 1 : -1}]
+      set y $driver_y
+      for {set from $driver_region} {$from != $region} {incr from $step} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+          -location [list [expr {double($driver_x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name hop -net_name hop]
+        lappend kept [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        incr buffered
+        if {$from + $step != $region} {
+          set y [channel_middle $spans [expr {$from + $step}]]
+        }
+      }
+    }
   }
   # inverters and buffers that drive a kept net get a size fit for 230 um of wire
   set db [ord::get_db]
@@ -331,5 +374,6 @@ proc keep_crossing_nets {slice_pattern stages} {
   }
   puts "$resized drivers of kept nets resized"
   puts "[llength $kept] nets cross a slice unbuffered, $buffered of them behind a buffer of their own"
+  puts "$refused groups of far loads left to the repairs, their wire too long"
   return $kept
 }
