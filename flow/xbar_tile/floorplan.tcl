@@ -47,8 +47,9 @@ set fifo_bottom 8.64
 set gap 12.0
 set site 0.054
 
-# offsets in whole sites, so that the two SRAMs that stand back to back never overlap once rounded
-set fifo_sites [expr {int(ceil($fifo_width / $site))}]
+# Offsets are whole sites. One site more than the width keeps two SRAMs that stand back to back
+# apart by more than the M1 to M3 spacing: rounded up alone, their obstructions stood 10 nm apart.
+set fifo_sites [expr {int(ceil($fifo_width / $site)) + 1}]
 set gap_sites [expr {int(ceil($gap / $site))}]
 set chain_bits 136
 set stream_x [dict create]
