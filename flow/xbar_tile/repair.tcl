@@ -20,41 +20,36 @@ set violations_report $::env(FLOW_REPORTS)/repair.drc.rpt
 extract_both_corners $spef
 report_stage detail_extracted
 
-# Each round repairs on extracted wires, routes again what changed and extracts anew. Rounds go on
-# until setup has 5 ps in hand, since signoff's own extraction reads the port paths a few
-# picoseconds later than this one.
-set setup_margin 10
+# Each round repairs hold on extracted wires, routes again what changed and extracts anew. Setup is
+# not repaired here: a round of setup and design repair on the routed top (dev run r22 and the flow)
+# changed 24,000 cells, and the rerouted hops came out 74 ps worse. What the top misses in setup
+# lies in its port budgets, clock tree and register bus, not in sizing.
 set rounds 0
 set violations 0
-while {$rounds < 3 && ([worst_slack -max] < 5 || [worst_slack -min] < 0 || [control_slew_violations] > 0
-                       || [llength [unbuffered_inputs]] > 0)} {
+set previous {}
+while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 || [llength [unbuffered_inputs]] > 0)} {
+  set slacks [list [worst_slack -max] [worst_slack -min]]
+  puts [format "repair: after %d rounds setup %.1f ps, hold %.1f ps" $rounds {*}$slacks]
+
+  # a round that gained less than 2 ps of hold ends the repair
+  if {[llength $previous] && [lindex $slacks 1] - [lindex $previous 1] < 2} {
+    break
+  }
+  set previous $slacks
   incr rounds
   set before [cell_states]
   global_route -start_incremental -allow_congestion
 
-  # The hold buffers of earlier stages on the port paths cost about three times as much at SS as
-  # they give at FF. Those on paths short of the setup margin go, and hold repair puts back what FF
-  # needs with the cells that setup allows.
-  set late {}
-  foreach cell [get_cells hold*] {
-    if {[regexp {^(HB|BUF)} [get_property $cell ref_name]] \
-          && [get_property [get_pins [get_full_name $cell]/Y] slack_max] < $setup_margin} {
-      lappend late [get_full_name $cell]
-    }
-  }
-  if {[llength $late] > 0} {
-    remove_buffers {*}$late
-  }
-
   foreach net [unbuffered_inputs] {
     insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
   }
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-  # setup repair would take some of the port buffers out again
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  # the test controls' slews with their case analysis lifted, and no other wire buffered
+  if {[control_slew_violations] > 0} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -max_wire_length 5000
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
   repair_timing -hold -hold_margin 5
 
   # only new, resized and moved cells are legalised, the others keep their routed places
