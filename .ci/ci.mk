@@ -3,7 +3,7 @@
 
 CI_OUT := $(BUILD)/ci
 RUN_MUTANTS ?= 1
-ROUTED_LEVELS ?= xbar_slice
+ROUTED_LEVELS ?= xbar_slice xbar_tile
 LEVELS := xbar_slice xbar_tile
 
 # stage through which the flow runs at a level: detailed routing once the level has routed, else placement
@@ -43,8 +43,9 @@ endef
 
 CI_BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(RUN_MUTANTS)),$(comma)mutants)
 
-# the top takes the slice's own views, else the abstract of the slice's floorplan
-CI_SLICE_VIEWS = $(if $(wildcard $(SLICE)/views/xbar_slice.lef),$(SLICE)/views,$(TILE)/abstract)
+# A top that is routed takes the slice's own views, which CI builds for it; a placed one takes the
+# abstract of the slice's floorplan.
+CI_SLICE_VIEWS = $(if $(filter xbar_tile,$(ROUTED_LEVELS)),$(SLICE)/views,$(TILE)/abstract)
 
 KIT_LEF = $(ASAP7_DIR)/lef
 CI_CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -56,7 +57,8 @@ ci:
 	$(call ci_step,bench,60,signoff run signoff/xbar_tile.toml --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_tile)
 	$(call ci_step,flow_xbar_slice,60,$(MAKE) --no-print-directory xbar_slice.$(call ci_stage,xbar_slice))
 	$(call ci_slack,xbar_slice)
-	$(call ci_step,flow_xbar_tile,60,$(MAKE) --no-print-directory \
+	$(if $(filter $(SLICE)/views,$(CI_SLICE_VIEWS)),$(call ci_step,views_xbar_slice,40,$(MAKE) --no-print-directory xbar_slice.views))
+	$(call ci_step,flow_xbar_tile,90,$(MAKE) --no-print-directory \
 	  $(if $(filter $(TILE)/abstract,$(CI_SLICE_VIEWS)),xbar_tile.abstract) xbar_tile.$(call ci_stage,xbar_tile))
 	$(call ci_slack,xbar_tile)
 	$(call ci_step,early_xbar_slice,30,signoff run signoff/xbar_slice.toml \

@@ -250,3 +250,51 @@ typical-only views are estimates.
      - 637 gcell edges
      - -
      - 23,098
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - placement
+     - -48.1
+     - -248
+     - 3.6
+     - -
+     - -
+     - 21,173
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - clock tree
+     - -61.9
+     - -10,547
+     - -41.3
+     - -
+     - -
+     - 22,898
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - global route
+     - -132.4
+     - -96,568
+     - -64.0
+     - 55 gcell edges
+     - -
+     - 22,898
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - detailed routing, extracted
+     - -74.3
+     - -12,273
+     - -34.0
+     - -
+     - 0
+     - 22,898
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - hold repair after routing
+     - -74.3
+     - -16,211
+     - -24.6
+     - -
+     - 0
+     - 23,315
+   * - `2026-12-25-tile-routing <2026-12-25-tile-routing.rst>`_ (flow)
+     - finish, GDS
+     - -90.9
+     - -34,693
+     - -23.8
+     - -
+     - 0
+     - 23,315
