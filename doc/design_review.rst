@@ -243,9 +243,10 @@ testbench.
      - It shows only with ``test_mode`` at 1, which functional use never
        applies. Only a scan test of the netlist can show it, and none is run.
 
-The slice's draw, run through the top's twelve tests, kills 25 of 30 and 16
-of 20. The control bar passes, and the overall bar of 26 is missed by one,
-which ``signoff/pending`` lists. The five survivors stand as known gaps.
+The slice's draw, run through the top's twelve tests, kills 26 of 30 and 18
+of 20, above both bars. Mutant 24 is shown by the idle-column latency check
+of ``test=latency``, and control mutants 94 and 101 by the two-row
+descriptor race of ``test=slice_pairs``. The survivors stand as known gaps.
 
 .. list-table::
    :header-rows: 1
@@ -271,11 +272,19 @@ which ``signoff/pending`` lists. The five survivors stand as known gaps.
        registered read flag. It costs power only.
    * - 13
      - one descriptor read of ``xbar_sequencer`` delayed
-     - The delay is one to three cycles, within the specification's latency
-       bounds, and no run turned it into a gap. A directed case needs both
-       rows of one column reading descriptors across a segment boundary at
-       full rate, and is not written.
-   * - 24
-     - one descriptor write of ``xbar_xp_writer`` delayed
-     - As for 13, the delay stays within the latency bounds in every run,
-       six further seeds of six tests included.
+     - It differs only when a 4-beat packet has just completed with nothing
+       else unread and the read position at 2. The descriptor is then read
+       right after the segment crossing, at least ten cycles before the
+       packet can be granted, so no port shows it. The directed case with
+       both rows of one column reading descriptors across segment boundaries
+       at full rate is part of ``test=slice_pairs`` and does not show it
+       either.
+   * - 90 (control)
+     - the reset of ``end_written`` in ``xbar_bank`` lost
+     - It matters only in the first reset cycle, since its input is 0 from
+       the second and ``cpl_valid`` has its own reset.
+   * - 97 (control)
+     - ``read_turn`` inverted in the descriptor read arbitration of
+       ``xbar_bank``
+     - It only changes which row's descriptor read waits one cycle when both
+       ask, and the sequencer reads the next descriptor far enough ahead.

@@ -189,6 +189,7 @@ module xbar_tile_tb;
   packet_t tx_queue[INPUTS][$];
   expect_t expected[INPUTS][COLUMNS][$];
   int complete_last_in[INPUTS][COLUMNS][$];
+  int last_position[INPUTS][COLUMNS][$];
   int credit_deadline[INPUTS][COLUMNS][$];
 
   // sender state
@@ -322,6 +323,7 @@ module xbar_tile_tb;
       for (int c = 0; c < COLUMNS; c++) begin
         expected[r][c].delete();
         complete_last_in[r][c].delete();
+        last_position[r][c].delete();
         credit_deadline[r][c].delete();
         credits_due[r][c] = 0;
       end
@@ -397,6 +399,7 @@ module xbar_tile_tb;
           beat_index[r]++;
           if (eop) begin
             complete_last_in[r][c].push_back(cycle + 1);
+            last_position[r][c].push_back(beat.index % 4);
             if (logging) last_in_log[slice_of(r)].push_back(cycle + 1);
             busy[r] = 1'b0;
             packets_sent[r]++;
@@ -452,6 +455,27 @@ module xbar_tile_tb;
         end
   endfunction
 
+  // Latency of packets into idle columns, by slice, half of the last beat (0 low, 1 high) and parity of its
+  // ingress cycle. Such a packet meets no arbitration, so only the slot in which its last word is written may
+  // move it, and every crosspoint of a slice must give the same figure.
+  logic idle_window = 1'b0;
+  int idle_latency[SLICES][2][2];
+
+  function automatic void check_idle_latency(input int source, input int stream, input int latency, input int position,
+                                             input int last_in);
+    int s;
+    int half;
+    int parity;
+    s = slice_of(source);
+    half = position % 2;
+    parity = last_in % 2;
+    if (idle_latency[s][half][parity] < 0) idle_latency[s][half][parity] = latency;
+    else if (latency != idle_latency[s][half][parity])
+      fail($sformatf("input %0d stream %0d: %0d cycles from last beat in to first beat out of an idle column, %0d %s",
+                     source, stream, latency, idle_latency[s][half][parity],
+                     "before on the same slice with the last beat in the same half and cycle parity"));
+  endfunction
+
   // egress scoreboard
   function automatic void take_beat(input int c, input logic [BEAT_W-1:0] data, input logic [EGR_CTRL_W-1:0] ctrl);
     expect_t beat;
@@ -473,7 +497,10 @@ module xbar_tile_tb;
       end
       first_egress_latency[r][c] = cycle - complete_last_in[r][c][0];
       sop_cycle[r][c] = cycle;
+      if (idle_window)
+        check_idle_latency(r, c, first_egress_latency[r][c], last_position[r][c][0], complete_last_in[r][c][0]);
       void'(complete_last_in[r][c].pop_front());
+      void'(last_position[r][c].pop_front());
       source_of[c] = r;
     end
     r = source_of[c];
@@ -991,6 +1018,25 @@ module xbar_tile_tb;
         for (int n = 0; n < 8; n++)
           for (int x = 0; x < ROWS; x++) queue_packet(ROWS * s + x, (4 * s + k) % COLUMNS, ragged_bytes(5), 0);
     wait_drain(2000);
+
+    // One row of a column sends 10-beat packets back to back while the other row's 4-beat packets complete,
+    // each after the one before it has left. The short packets start on a segment boundary and come 29 cycles
+    // apart, so that their descriptor reads fall on every cycle of the long stream's segment crossings.
+    for (int k = 0; k < 4; k++)
+      for (int long_row = 0; long_row < ROWS; long_row++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          int c;
+          int short_input;
+          int start;
+          c = 4 * k + s;
+          short_input = ROWS * s + 1 - long_row;
+          start = cycle + 40;
+          for (int n = 0; n < 14; n++) queue_packet(ROWS * s + long_row, c, 160, 0);
+          queue_packet(short_input, c, 64 + 16 * ((4 - sent_beats[short_input][c] % 4) % 4), start);
+          for (int n = 1; n < 4; n++) queue_packet(short_input, c, 64, start + 29 * n);
+        end
+        wait_drain(2000);
+      end
   endtask
 
   // every crosspoint filled behind its stalled stream, then drained, in rounds
@@ -1204,6 +1250,40 @@ module xbar_tile_tb;
     $display("FIGURE ingress_to_credit_cycles %0d", ingress_to_credit_max);
     $display("FIGURE grant_to_egress_cycles %0d", grant_to_egress_max);
     $display("FIGURE read_to_credit_cycles %0d", read_to_credit_max);
+    run_idle_latency();
+  endtask
+
+  // Every crosspoint gets packets of 4 to 7 beats whose last beat enters in an even and in an odd cycle. A
+  // round sends one packet on each input to eight different streams, and a column is used again only two
+  // rounds later, once its packet has left and its segments are free.
+  task automatic run_idle_latency();
+    foreach (idle_latency[s, half, parity]) idle_latency[s][half][parity] = -1;
+    idle_window = 1'b1;
+    for (int pass = 0; pass < 8; pass++)
+      for (int k = 0; k < COLUMNS; k++) begin
+        int start;
+        start = cycle + 2;
+        for (int r = 0; r < INPUTS; r++)
+          queue_packet(r, (2 * r + k) % COLUMNS, ragged_bytes(4 + (pass + r + k) % 4), start + (pass / 4 + r + k) % 2);
+        wait_cycles(24);
+      end
+    wait_drain(400);
+    idle_window = 1'b0;
+
+    // a high half is written by the cycle after it arrives, a low half only in the next even cycle
+    for (int s = 0; s < SLICES; s++) begin
+      int high;
+      high = idle_latency[s][1][0];
+      $display("idle latency, slice %0d: %0d and %0d cycles with the last beat in the high half, %0d and %0d in the low",
+               s, high, idle_latency[s][1][1], idle_latency[s][0][0], idle_latency[s][0][1]);
+      if (high < 0 || idle_latency[s][1][1] != high)
+        fail($sformatf("slice %0d: idle latency %0d and %0d for a last beat in the high half, expected one figure", s,
+                       high, idle_latency[s][1][1]));
+      else if (idle_latency[s][0][0] + idle_latency[s][0][1] != 2 * high + 1 || idle_latency[s][0][0] < high ||
+               idle_latency[s][0][1] < high)
+        fail($sformatf("slice %0d: idle latency %0d and %0d for a last beat in the low half, expected %0d and %0d",
+                       s, idle_latency[s][0][0], idle_latency[s][0][1], high, high + 1));
+    end
   endtask
 
   function automatic void queue_mixed(input int packets);
