@@ -61,12 +61,6 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchroniser in their own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, the synchroniser stages are chain stages and the resets stay high; the scan simulation checks the shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request"]
 reason = "the register port's request enters core_clk through a two-stage synchroniser"
@@ -78,8 +72,8 @@ reason = "the register port's acknowledge returns to reg_clk through a two-stage
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
-reason = "the access is loaded with the request and held until the acknowledge, and the core side uses it only after the synchronised request"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "the request's write flag, address and data are loaded with the request and held until the acknowledge, and the core side loads them into its access registers only after the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

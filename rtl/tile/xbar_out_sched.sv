@@ -81,7 +81,8 @@ module xbar_out_sched
 
   // length code queue of each crosspoint
   for (genvar x = 0; x < POINTS; x++) begin : g_point
-    logic [3:0] entry_n [SEGMENTS];
+    // packed, since entries on gated clocks of their own are no memory that every tool can map
+    logic [SEGMENTS-1:0][3:0] entry_n;
 
     assign push[x] = cpl_valid[x / ROWS] & (cpl_row[x / ROWS] == 1'(x % ROWS));
     assign pop[x] = grant & candidate_select[x];
