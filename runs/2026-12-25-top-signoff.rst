@@ -20,3 +20,39 @@ same: the twelve bench runs pass in the simulator and under the sign-off
 command's bench check, and the check's own read of the RTL maps every
 memory. The layout and the sign-off run below were made from the RTL before
 this change, so their ``rtl`` item stays open until the top is built again.
+
+Top
+---
+
+The routed top of ``2026-12-25-tile-routing`` (commit 7ceaf89, before the
+RTL change above) was given to a whole ``signoff run`` on six cores
+(``build/signoff/xbar_tile``). It passed lock, design, size, structure,
+equiv, bench, coverage, placement, gatesim and mutants (28 of 30 and 19 of
+20). Crossings failed on two entries of the configuration, which are mended
+above; run again alone on the mended configuration
+(``build/signoff/tile_crossings``) it passes. The rtl check could not run,
+for the reason above.
+
+While it judged the layout, 65 minutes in, the machine ended the run: its
+process had grown to 18 GB beside the slice's run and CI, and the kernel's
+out-of-memory handler killed it. A second run of the layout, LVS and timing
+groups alone (``build/signoff/tile_s2``) was killed the same way at 26 GB.
+Macros, grid, routing, power, IR, DRC, LVS and the timing checks of the top
+were therefore not judged by a sign-off run in this session. The flow's own
+figures for them stand in the routing record and in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, equiv, placement
+     - pass
+   * - bench, coverage, gatesim, mutants
+     - pass (mutants 28 of 30 and 19 of 20)
+   * - crossings
+     - fail on the configuration; pass once mended
+   * - rtl
+     - could not run on the RTL before the change above
+   * - all others
+     - not judged, the run was killed for memory
