@@ -62,3 +62,22 @@ column chain of ``u_slice3`` to the FIFOs' input registers).
 The mean clock arrival at SS is 1,037.7 to 1,063.5 ps at the slices'
 registers and 1,079.1 ps at the top's, a spread of 41.4 ps against the 20 ps
 of the plan. At FF the spread is 31.9 ps.
+
+Targets that sign-off does not measure
+--------------------------------------
+
+``make check_targets`` on the routed levels passed slice utilization (60.7%
+at placement, 62.1% finished), SLVT share (slice 12.1%, top 4.9%), the IR
+split, the top's outline (1.97), its three 12.00 um channels, the foreign
+bus's two stages on all 1,088 bits and every budget row of the plan against
+the constraints. It failed 11 targets and left 3 unmeasured:
+
+- the slices' port delays in all four placed contexts, in both modes. At SS
+  the worst are the foreign bus pair of ``u_slice0`` (268.3 ps short),
+  ``crd_ret`` of ``u_slice1`` and ``u_slice2`` (230.1 and 220.8 ps) and
+  ``rst_n`` of ``u_slice3`` (283.0 ps); on the hold side ``col_out`` of
+  ``u_slice3`` reaches -89.2 ps against the -20 ps allowed;
+- the clock spread between the levels, 31.2 ps in the views at FF and
+  41.4 ps flat, against 20 ps;
+- IR drop of both levels, since no sign-off run had reported it when the
+  check ran.
