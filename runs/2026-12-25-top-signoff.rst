@@ -37,9 +37,28 @@ While it judged the layout, 65 minutes in, the machine ended the run: its
 process had grown to 18 GB beside the slice's run and CI, and the kernel's
 out-of-memory handler killed it. A second run of the layout, LVS and timing
 groups alone (``build/signoff/tile_s2``) was killed the same way at 26 GB.
-Macros, grid, routing, power, IR, DRC, LVS and the timing checks of the top
-were therefore not judged by a sign-off run in this session. The flow's own
-figures for them stand in the routing record and in ``signoff/pending``.
+A run of the timing group alone on two cores (``build/signoff/tile_timing``)
+then read the top with the sign-off command's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - parasitics, corners
+     - pass
+   * - slack
+     - setup at SS -100.4 ps (register bus hops of ``g_rb[0]``, 799
+       endpoints), hold at FF -39.1 ps (event lines, 184 endpoints), at SS
+       -36.3 ps (12 endpoints)
+   * - electrical
+     - 1,498 pins over the slew limit at SS and 845 at FF, the worst the
+       column chain inputs between slices (``u_slice3/col_in[593]``, 765 ps
+       against 304 ps)
+
+Macros, grid, routing, power, IR, DRC and LVS of the top were not judged by a
+sign-off run in this session. The flow's own figures for them stand in the
+routing record and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -54,5 +73,7 @@ figures for them stand in the routing record and in ``signoff/pending``.
      - fail on the configuration; pass once mended
    * - rtl
      - could not run on the RTL before the change above
+   * - parasitics, corners, slack, electrical
+     - from the timing run above
    * - all others
      - not judged, the run was killed for memory
