@@ -77,3 +77,48 @@ routing record and in ``signoff/pending``.
      - from the timing run above
    * - all others
      - not judged, the run was killed for memory
+
+Slice
+-----
+
+The rebuilt slice (scan buffers renamed, layout unchanged) went through two
+whole runs on four cores. The first (``build/signoff/xbar_slice_s3``, on the
+bench before its two new checks) passed every check it reached, DRC on 229
+windows, slack (36 of 36), electrical and parasitics included, failed only on
+the stale pending row for parasitics and on the mutants (25 of 30), and was
+ended once those were known. The second (``build/signoff/xbar_slice``, commit
+9b71538) passed, in order of report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - seconds
+   * - lock, size, design, structure
+     - pass
+     - 120
+   * - equiv, crossings, rtl
+     - pass
+     - 1,280
+   * - bench (15 items), coverage (99.6% of lines, 99.0% of branches)
+     - pass
+     - 2,582
+   * - LVS, gate-level simulation (24 items)
+     - pass
+     - 3,369
+   * - grid, power, placement
+     - pass
+     - 5,898
+   * - mutants, 26 of 30 and 18 of 20
+     - pass
+     - 6,079
+   * - DRC, 229 of 1,144 windows
+     - pass
+     - 7,147
+   * - parasitics, electrical, macros, slack (36 of 36), corners
+     - pass
+     - 8,755
+
+Routing, IR, clocks and the constraint audit had not reported when this was
+recorded, so the slice is not yet signed off.
