@@ -80,9 +80,23 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name memories -macro -cells [list $data_ram $bank_ram] -halo {1.08 0.54 1.08 0.54}
+define_pdn_grid -name memories -macro -cells [list $data_ram] -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# A descriptor bank draws about 6 mW at the workload on 6 x 17 um, and the core straps crossed it
+# once: its drop was 2.8% of the supply against the slice's 1.0%. Each bank has a grid of its own,
+# with wide M5 straps every 1.08 um under the M6 straps, which ends the core's M5 straps at its
+# edges. The grid has no halo above and below, so that those straps still reach the rails that
+# run along the bank's ends.
+foreach inst [instances_of $bank_ram] {
+  set grid bank_[name_index $inst $column_pattern]
+  set pattern ^[regsub -all {[\[\]\.\\]} [$inst getName] {\\&}]$
+  define_pdn_grid -name $grid -macro -instances [list $pattern] -halo {1.08 0 1.08 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 pdngen
 
 # pins of each column in the half of its channel that faces its SRAMs, col_in north and col_out

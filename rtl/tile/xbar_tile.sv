@@ -288,30 +288,35 @@ module xbar_tile
     assign crd_ret[s*ROWS*COLUMNS +: ROWS*COLUMNS] = slice_crd[s];
   end
 
-  // register bus, two stages each way between the register block and each slice
+  // Register bus: stages each way between the register block and each slice, as many as the
+  // completion events take over the same distance (four for u_slice0, three for u_slice1, two for
+  // the slices beside the band). The bus is a request and acknowledge handshake, so the stages add
+  // latency only.
   for (genvar s = 0; s < SLICES; s++) begin : g_rb
-    logic [1:0] req_line;
-    logic [1:0] we_line;
-    logic [1:0][RB_ADDR_W-1:0] addr_line;
-    logic [1:0][31:0] wdata_line;
-    logic [1:0] ack_line;
-    logic [1:0][31:0] rdata_line;
+    localparam int STAGES = (s < SLICES - 2) ? SLICES - s : 2;
+
+    logic [STAGES-1:0] req_line;
+    logic [STAGES-1:0] we_line;
+    logic [STAGES-1:0][RB_ADDR_W-1:0] addr_line;
+    logic [STAGES-1:0][31:0] wdata_line;
+    logic [STAGES-1:0] ack_line;
+    logic [STAGES-1:0][31:0] rdata_line;
 
     always_ff @(posedge core_clk) begin
-      req_line <= {req_line[0], rb_req[s]};
-      we_line <= {we_line[0], rb_we};
-      addr_line <= {addr_line[0], rb_addr};
-      wdata_line <= {wdata_line[0], rb_wdata};
-      ack_line <= {ack_line[0], slice_rb_ack[s]};
-      rdata_line <= {rdata_line[0], slice_rb_rdata[s]};
+      req_line <= {req_line[STAGES-2:0], rb_req[s]};
+      we_line <= {we_line[STAGES-2:0], rb_we};
+      addr_line <= {addr_line[STAGES-2:0], rb_addr};
+      wdata_line <= {wdata_line[STAGES-2:0], rb_wdata};
+      ack_line <= {ack_line[STAGES-2:0], slice_rb_ack[s]};
+      rdata_line <= {rdata_line[STAGES-2:0], slice_rb_rdata[s]};
     end
 
-    assign slice_rb_req[s] = req_line[1];
-    assign slice_rb_we[s] = we_line[1];
-    assign slice_rb_addr[s] = addr_line[1];
-    assign slice_rb_wdata[s] = wdata_line[1];
-    assign rb_ack[s] = ack_line[1];
-    assign rb_rdata[s] = rdata_line[1];
+    assign slice_rb_req[s] = req_line[STAGES-1];
+    assign slice_rb_we[s] = we_line[STAGES-1];
+    assign slice_rb_addr[s] = addr_line[STAGES-1];
+    assign slice_rb_wdata[s] = wdata_line[STAGES-1];
+    assign rb_ack[s] = ack_line[STAGES-1];
+    assign rb_rdata[s] = rdata_line[STAGES-1];
   end
 
   // Completion events and long lengths: a stage beside each slice, one in each channel on the way

@@ -1,0 +1,59 @@
+Slice grid over the descriptor banks, register bus stages, routing check
+=======================================================================
+
+Slice IR drop at the descriptor banks
+-------------------------------------
+
+The slice's whole sign-off run of 9b71538 (``build/signoff/xbar_slice``) read
+a static drop on VDD of 19.5 mV, 2.78% of 0.7 V, against the slice's limit of
+1.0%. Its voltage file puts all sixteen descriptor banks
+(``g_column[N].u_column.u_bank.u_ram.u_ram``, ``fakeregfile_32x46``) at the
+bottom, from 0.6805 V, and the next 13 nodes below 0.693 V are cells beside
+them; every other node is above. The same run's power at the workload gives
+each bank 6.3 mW on its 6.08 by 16.8 um, each data SRAM 4.4 mW on 33.25 by
+46.8 um. The core's M5 straps, a pair every 5.4 um, crossed each bank once:
+eleven M4-M5 via pairs and three M5-M6 via pairs carried a bank's 9 mA.
+
+Each bank now has a macro grid of its own: M5 straps 0.216 um wide every
+1.08 um, connected down to the bank's M4 pins and up to the M6 straps; the
+grid has a halo of 1.08 um at the sides and none above and below, so that the
+core's straps still reach the rails at the bank's ends (with the halo of the
+other SRAMs, pdngen reported one rail beside each bank without a via). On the
+rebuilt floorplan the region of a bank holds 44 M4-M5 and 12 M5-M6 via
+arrays, the latter of four cuts, where it had 11 and 3 of two cuts.
+
+The rebuilt slice (same netlist) routes with no router violation; the flow
+reads +6.4 ps setup at SS and +7.6 ps hold at FF after its repair stage on
+extracted wires (+10.0 and +6.3 before), 111,756 cells.
+
+RTL change after freeze: register bus stages
+--------------------------------------------
+
+Reason: the sign-off timing run of the first routed top
+(``2026-12-25-top-signoff``) missed setup at SS by 100.4 ps on the register
+bus hops of ``g_rb[0]``, with 799 endpoints on that bus; the worst hop,
+``g_rb[0].rdata_line[30]`` to ``rdata_line[62]``, spent 0.77 ns in a chain of
+nine repeaters across the slices between u_slice0 and the register block.
+
+Change: the register bus takes as many stages each way as the completion
+events over the same distance: four for u_slice0, three for u_slice1 and two
+for the slices beside the band, where every slice had two. The bus is a
+request and acknowledge handshake, and the register block waits for the
+acknowledge, so the stages add latency only. The twelve bench runs pass on the
+changed RTL in the simulator.
+
+Routing check
+-------------
+
+The routing check of that whole run was still running when the session that
+started it ended. Run again (``--only routing,ir``), it marked 63 and 35 spots
+in its first two strips. The markers follow the check's tiling rather than
+the layout: on the same final DEF, OpenROAD's own checker finds the 63 markers
+of the first strip with the check's gcells of 17/7 um and none with gcells of
+2.16 um. Marked spots lie inside one net's continuous metal: on
+``fbus_out[94]`` the M4 wire runs from 47.904 to 48.009 um across the spot
+marked at 47.939 to 47.977 um between its two vias; on ``fbus_out[466]`` a
+24 nm wide M5 patch that overlaps its via's enclosure is marked under the
+minimum width. The kit's DRC deck passes the same layout. The item is pending
+with a reason that starts with 'tool:', and the project's own check of the
+whole layout with the router's checker stands in for it.
