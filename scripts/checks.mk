@@ -45,10 +45,11 @@ CHECK_RTL = $(filter-out rtl/lib/xbar_pkg.sv,$(wildcard rtl/lib/*.sv)) $(wildcar
 SLICE_NETLIST = $(call level_netlist,xbar_slice)
 TILE_NETLIST = $(call level_netlist,xbar_tile)
 
-.PHONY: checks scan_shift fourstate check_targets flat_timing budgets xbar_slice.netlist xbar_tile.netlist \
+.PHONY: checks scan_shift fourstate check_targets flat_timing budgets route_check xbar_slice.route_check \
+  xbar_tile.route_check route_check.def xbar_slice.netlist xbar_tile.netlist \
   xbar_slice.scan_shift xbar_tile.scan_shift xbar_slice.fourstate xbar_tile.fourstate \
   scan_shift.netlist fourstate.sources flat_timing.placed
-checks: scan_shift fourstate check_targets flat_timing
+checks: scan_shift fourstate check_targets flat_timing route_check
 scan_shift: xbar_slice.scan_shift xbar_tile.scan_shift
 fourstate: xbar_tile.fourstate xbar_slice.fourstate
 
@@ -146,5 +147,35 @@ flat_timing.placed: FORCE
 	$(call write_netlist,xbar_tile,$(CHECKS)/xbar_tile/estimate.spef)
 	$(MAKE) --no-print-directory -f tools/tools.mk -f scripts/checks.mk flat_timing \
 	  FLAT_TILE_NETLIST=$(CHECKS)/xbar_tile/netlist.v FLAT_TILE_SPEF=$(CHECKS)/xbar_tile/estimate.spef FLAT_TILE_WIRES=estimated
+
+# The routing of each level's final DEF by the router's own checker over the whole die, standing in
+# for the sign-off command's routing check (runs/2026-12-25-closure.rst). OpenROAD runs it, since
+# the layout tool's checker does not apply the LEF58 end-of-line rules.
+OPENROAD ?= openroad
+ROUTE := $(CHECKS)/route_check
+route_env = ASAP7_DIR=$(ASAP7_DIR) ROUTE_DEF=$(1) ROUTE_MACROS="$(2)" ROUTE_LEFS="$(3)" ROUTE_OUT=$(4)
+
+route_check: xbar_slice.route_check xbar_tile.route_check
+xbar_slice.route_check: FORCE
+	@mkdir -p $(ROUTE)
+	$(call route_env,$(BUILD)/xbar_slice/final.def,fakeram7_64x256 fakeregfile_32x46,,$(ROUTE)/xbar_slice.rpt) \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/route_check.tcl > $(ROUTE)/xbar_slice.log 2>&1 \
+	  || { tail -25 $(ROUTE)/xbar_slice.log; exit 1; }
+	@tail -2 $(ROUTE)/xbar_slice.log
+
+xbar_tile.route_check: FORCE
+	@mkdir -p $(ROUTE)
+	$(call route_env,$(BUILD)/xbar_tile/final.def,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,$(BUILD)/xbar_slice/views/xbar_slice.lef,$(ROUTE)/xbar_tile.rpt) \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/route_check.tcl > $(ROUTE)/xbar_tile.log 2>&1 \
+	  || { tail -25 $(ROUTE)/xbar_tile.log; exit 1; }
+	@tail -2 $(ROUTE)/xbar_tile.log
+
+# any DEF by hand: make route_check.def DEF=FILE MACROS="NAMES" LEFS="FILES" OUT=DIR
+route_check.def: FORCE
+	@mkdir -p $(OUT)
+	$(call route_env,$(DEF),$(MACROS),$(LEFS),$(OUT)/route.rpt) \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/route_check.tcl > $(OUT)/route.log 2>&1 \
+	  || { tail -5 $(OUT)/route.log; exit 1; }
+	@tail -2 $(OUT)/route.log
 
 FORCE:

@@ -154,3 +154,27 @@ def test_flat_timing_fails_without_slices(tmp_path):
                   f"FLAT_SLICE_NETLIST={case}/slice.v", f"FLAT_SLICE_SPEF={case}/slice.v")
     assert result.returncode != 0
     assert "FLAT TIMING FAIL: func slow, u_slice0 is not an xbar_slice" in result.stdout
+
+
+# routing check
+
+def route_check(tmp_path, case):
+    return make("route_check.def", f"DEF={case}", "MACROS=", f"OUT={tmp_path}")
+
+
+def test_route_check_passes_on_wires_apart(tmp_path):
+    result = route_check(tmp_path, CASES / "route_check" / "clean.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ROUTE CHECK PASS" in result.stdout
+
+
+def test_route_check_fails_on_short(tmp_path):
+    result = route_check(tmp_path, CASES / "route_check" / "short.def")
+    assert result.returncode != 0
+    assert "ROUTE CHECK FAIL: 1 markers" in result.stdout
+
+
+def test_route_check_fails_on_missing_def(tmp_path):
+    result = route_check(tmp_path, tmp_path / "absent.def")
+    assert result.returncode != 0
+    assert "ROUTE CHECK FAIL: no DEF at" in result.stdout
