@@ -48,12 +48,39 @@ Routing check
 The routing check of that whole run was still running when the session that
 started it ended. Run again (``--only routing,ir``), it marked 63 and 35 spots
 in its first two strips. The markers follow the check's tiling rather than
-the layout: on the same final DEF, OpenROAD's own checker finds the 63 markers
-of the first strip with the check's gcells of 17/7 um and none with gcells of
-2.16 um. Marked spots lie inside one net's continuous metal: on
+the layout. On the same final DEF (layout of 9b71538), the router checker that
+the check runs marks, in the first strip (x up to 87.264 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gcell edge
+     - markers
+   * - 17/7 um (the check's)
+     - 63
+   * - 2.16 um
+     - 0
+   * - 3.24 um
+     - 2
+   * - 1.62 um
+     - 43
+   * - 2.7 um
+     - 33
+
+The 63 spots of the check's tiling share none with the 43 and the 33; these
+two share 20. Spots lie inside one net's continuous metal: on
 ``fbus_out[94]`` the M4 wire runs from 47.904 to 48.009 um across the spot
 marked at 47.939 to 47.977 um between its two vias; on ``fbus_out[466]`` a
 24 nm wide M5 patch that overlaps its via's enclosure is marked under the
-minimum width. The kit's DRC deck passes the same layout. The item is pending
-with a reason that starts with 'tool:', and the project's own check of the
-whole layout with the router's checker stands in for it.
+minimum width. A two-net corner on M6 that three of the tilings mark
+(``_023900_`` and ``_024616_`` at 58.403, 111.392 um), laid out alone with the
+same wires and vias, draws no M6 marker from the same checker at four
+tilings. The kit's DRC deck passes the same layout, and the layout tool's
+checker, which holds the LEF's end-of-line keep-out and corner spacing rules
+by its own rule report, finds no violation on the whole DEF.
+
+The item is pending with a reason that starts with 'tool:'. Standing in for
+it, ``make route_check`` reads each level's final DEF back and judges it over
+the whole die with the layout tool's checker, and fails on any marker or on a
+signal net without wire; it fails on a hand-written short and on a missing
+DEF (``tests/test_checks.py``).

@@ -148,10 +148,10 @@ flat_timing.placed: FORCE
 	$(MAKE) --no-print-directory -f tools/tools.mk -f scripts/checks.mk flat_timing \
 	  FLAT_TILE_NETLIST=$(CHECKS)/xbar_tile/netlist.v FLAT_TILE_SPEF=$(CHECKS)/xbar_tile/estimate.spef FLAT_TILE_WIRES=estimated
 
-# The routing of each level's final DEF by the router's own checker over the whole die, standing in
-# for the sign-off command's routing check (runs/2026-12-25-closure.rst). OpenROAD runs it, since
-# the layout tool's checker does not apply the LEF58 end-of-line rules.
-OPENROAD ?= openroad
+# The routing of each level's final DEF read back and judged over the whole die by the layout
+# tool's own checker, which holds the technology LEF's rules (LEF58 end-of-line and corner spacing
+# among them), and every signal net with wire. It stands in for the sign-off command's routing check
+# (runs/2026-12-25-closure.rst).
 ROUTE := $(CHECKS)/route_check
 route_env = ASAP7_DIR=$(ASAP7_DIR) ROUTE_DEF=$(1) ROUTE_MACROS="$(2)" ROUTE_LEFS="$(3)" ROUTE_OUT=$(4)
 
@@ -159,23 +159,20 @@ route_check: xbar_slice.route_check xbar_tile.route_check
 xbar_slice.route_check: FORCE
 	@mkdir -p $(ROUTE)
 	$(call route_env,$(BUILD)/xbar_slice/final.def,fakeram7_64x256 fakeregfile_32x46,,$(ROUTE)/xbar_slice.rpt) \
-	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/route_check.tcl > $(ROUTE)/xbar_slice.log 2>&1 \
-	  || { tail -25 $(ROUTE)/xbar_slice.log; exit 1; }
+	  $(call layout_step,scripts/route_check.tcl,$(ROUTE)/xbar_slice.log) || { tail -25 $(ROUTE)/xbar_slice.log; exit 1; }
 	@tail -2 $(ROUTE)/xbar_slice.log
 
 xbar_tile.route_check: FORCE
 	@mkdir -p $(ROUTE)
 	$(call route_env,$(BUILD)/xbar_tile/final.def,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,$(BUILD)/xbar_slice/views/xbar_slice.lef,$(ROUTE)/xbar_tile.rpt) \
-	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/route_check.tcl > $(ROUTE)/xbar_tile.log 2>&1 \
-	  || { tail -25 $(ROUTE)/xbar_tile.log; exit 1; }
+	  $(call layout_step,scripts/route_check.tcl,$(ROUTE)/xbar_tile.log) || { tail -25 $(ROUTE)/xbar_tile.log; exit 1; }
 	@tail -2 $(ROUTE)/xbar_tile.log
 
 # any DEF by hand: make route_check.def DEF=FILE MACROS="NAMES" LEFS="FILES" OUT=DIR
 route_check.def: FORCE
 	@mkdir -p $(OUT)
 	$(call route_env,$(DEF),$(MACROS),$(LEFS),$(OUT)/route.rpt) \
-	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/route_check.tcl > $(OUT)/route.log 2>&1 \
-	  || { tail -5 $(OUT)/route.log; exit 1; }
+	  $(call layout_step,scripts/route_check.tcl,$(OUT)/route.log) || { tail -5 $(OUT)/route.log; exit 1; }
 	@tail -2 $(OUT)/route.log
 
 FORCE:

@@ -1,12 +1,12 @@
-# The routing of a level's final DEF against the technology LEF's rules, by the router's own checker
-# over the whole die, and every signal net with two or more pins carrying wire. It stands in for the
-# sign-off command's routing check, whose markers follow its tiling (runs/2026-12-25-closure.rst).
+# The routing of a level's final DEF, read back, against the technology LEF's rules over the whole
+# die, and every signal net with two or more pins carrying wire. It stands in for the sign-off
+# command's routing check, whose markers follow its tiling (runs/2026-12-25-closure.rst).
 #
 # ROUTE_DEF     the DEF to check
 # ROUTE_MACROS  macro LEFs of the kit, by name
 # ROUTE_LEFS    further LEF files (a partition's abstract)
 # ROUTE_OUT     the marker report
-# ROUTE_GCELL   gcell edge in um (2.16, eight rows)
+# ROUTE_GCELL   gcell edge in um where the DEF has no grid (2.16, eight rows)
 # Ends with ROUTE CHECK PASS, or with ROUTE CHECK FAIL and exit status 1.
 
 proc fail {message} {

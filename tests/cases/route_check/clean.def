@@ -1,14 +1,16 @@
 VERSION 5.8 ;
-# written for the routing check's tests: two nets' M2 wires, apart
+# written for the routing check's tests: two nets' M2 wires on tracks, four tracks apart
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN route_check_clean ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 5000 5000 ) ;
+DIEAREA ( 0 0 ) ( 5040 5040 ) ;
+TRACKS Y 0 DO 140 STEP 36 LAYER M2 ;
+TRACKS X 0 DO 140 STEP 36 LAYER M2 ;
 NETS 2 ;
     - a
-      + ROUTED M2 ( 1000 1000 ) ( 3000 1000 ) ;
+      + ROUTED M2 ( 1008 1008 ) ( 3024 1008 ) ;
     - b
-      + ROUTED M2 ( 1000 1144 ) ( 3000 1144 ) ;
+      + ROUTED M2 ( 1008 1152 ) ( 3024 1152 ) ;
 END NETS
 END DESIGN
