@@ -26,6 +26,24 @@ The rebuilt slice (same netlist) routes with no router violation; the flow
 reads +6.4 ps setup at SS and +7.6 ps hold at FF after its repair stage on
 extracted wires (+10.0 and +6.3 before), 111,756 cells.
 
+Slice outputs into the next slice
+---------------------------------
+
+The top's sign-off timing read its worst slews at the column chain between
+slices: 765 ps at ``u_slice3/col_in[593]`` against 304 ps, 1,498 pins in
+all, nearly all ``col_in`` and ``col_out`` pins of the slices. The slice's
+timing view gave ``col_out[593]`` a pin of 35.5 fF and an output transition
+of 310 to 1,238 ps over its load index: the port was driven from its
+register across the channel's length of wire, and the layout tool warned at
+the top's repair that switching neighbours could put 1,391 block inputs over
+their slew limit.
+
+A slew limit of 80 ps on the slice's outputs, tried first, left 21 gcell
+edges one track over at the SRAMs' pin edges after global routing, from
+repeaters along the channels, and was taken back. Each ``col_out`` port now
+gets a BUFx4 of its own at placement, which the placer puts by its pin and
+the repairs leave (2,176 buffers).
+
 RTL change after freeze: register bus stages
 --------------------------------------------
 

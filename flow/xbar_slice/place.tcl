@@ -27,7 +27,36 @@ puts "place: [llength [$strip_group getInsts]] registers in the west strip"
 global_placement -skip_io -density 0.45
 stitch_scan_chains 16 scan_in scan_out $sync_pattern
 
+# The column chain leaves straight into the next slice's col_in. Driven from its register behind
+# the channel's length of wire, col_out[593] had a 35 fF pin and 310 ps at the pin in the views,
+# and the top's sign-off timing read 765 ps at u_slice3/col_in[593]. Each col_out gets a buffer of
+# its own, held from the repairs and moved to its pin after placement.
+foreach port [get_ports col_out*] {
+  insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name col_out_buffer -net_name col_out_net
+}
+set out_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match col_out_buffer* [$inst getName]]} {
+    lappend out_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $out_buffers]
+puts "place: [llength $out_buffers] col_out buffers"
+
 global_placement -timing_driven -routability_driven -density 0.45
+
+# The placer leaves a col_out buffer anywhere on its register's way to the pin: each is moved to its
+# pin, and the wire from the register is repaired as any other.
+set core [$block getCoreArea]
+foreach name $out_buffers {
+  set inst [$block findInst $name]
+  set port_net [[$inst findITerm Y] getNet]
+  set box [[lindex [$port_net getBTerms] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
