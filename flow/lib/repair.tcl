@@ -43,6 +43,74 @@ proc control_slew_violations {} {
   return [expr {$free - $constant}]
 }
 
+# The nets of the test controls' trees: each port's net, and the outputs of the buffers and
+# inverters that it reaches through such cells.
+proc control_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach name {test_mode scan_en} {
+    lappend queue [[$block findBTerm $name] getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outputs {}
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$other isOutputSignal]} {
+          lappend outputs $other
+        } else {
+          incr inputs
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend queue [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# repair_design on the test controls' trees alone: every other signal net is held for the call,
+# since the command repairs the whole design (on the routed top it once buffered 12,024 nets and
+# cost 586 ps of setup).
+proc repair_control_nets {} {
+  set keep [dict create]
+  foreach net [control_nets] {
+    dict set keep [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $keep [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "repair: test control trees of [dict size $keep] nets, [llength $held] nets held"
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -max_wire_length 5000
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Signoff asks for a buffer between every switching input and its logic, so the static test
 # controls aside, an input that reaches logic directly gets one, with all its loads behind it.
 proc unbuffered_inputs {} {

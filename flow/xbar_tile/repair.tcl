@@ -46,9 +46,7 @@ while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 |
 
   # the test controls' slews with their case analysis lifted, and no other wire buffered
   if {[control_slew_violations] > 0} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design -max_wire_length 5000
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_control_nets
   }
   repair_timing -hold -hold_margin 5
 
