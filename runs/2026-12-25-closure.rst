@@ -102,3 +102,125 @@ it, ``make route_check`` reads each level's final DEF back and judges it over
 the whole die with the layout tool's checker, and fails on any marker or on a
 signal net without wire; it fails on a hand-written short and on a missing
 DEF (``tests/test_checks.py``).
+
+Rebuilt slice
+-------------
+
+Built with ``make THREADS=8`` at commit 8289d90 (banks' grid, col_out
+buffers, route stage bound): 114,990 cells, 62.0% of the core, SLVT 11.9%.
+Global routing left 5 gcell edges one track over the reserve, at the SRAMs'
+pin edges, all with free tracks; detailed routing ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - TNS (ps)
+     - hold WNS at FF (ps)
+   * - placement
+     - +4.7
+     - 0
+     - -28.1
+   * - clock tree
+     - +4.0
+     - 0
+     - +6.3
+   * - global route
+     - -10.9
+     - -91
+     - +0.9
+   * - detailed routing, extracted
+     - -17.0
+     - -740
+     - +3.7
+   * - repair on extracted wires, finish
+     - +8.7
+     - 0
+     - +8.7
+
+The views give ``col_out[593]`` a pin of 0.22 fF and 18 to 26 ps at small
+loads, where they gave 35.5 fF and 310 ps. The project's routing check
+(``make xbar_slice.route_check``) finds no marker and no net without wire
+on the final DEF (127,777 nets).
+
+Rebuilt top
+-----------
+
+Built on those views from the RTL with the register bus stages and packed
+length queues (``make THREADS=8 TILE_ALLOW_VIOLATIONS=1 xbar_tile.gds``).
+The first build's repair stage ran repair_design for the test controls'
+slews, which repairs the whole design: 13,839 buffers in 12,024 nets, and
+setup at SS went from -104.0 to -690.2 ps. With every net outside the test
+controls' trees held for that call (commit 9f7b3bb), the stage ends at
+-104.1 ps setup and -15.9 ps hold at FF after two rounds (7,413 and 2,211
+cells changed), no control slew left, no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - TNS (ps)
+     - hold WNS at FF (ps)
+   * - placement
+     - +13.0
+     - 0
+     - +2.4
+   * - clock tree
+     - -115.6
+     - -54,898
+     - -33.3
+   * - global route (8 gcell edges one track over, all with free tracks)
+     - -155.8
+     - -141,476
+     - -47.5
+   * - detailed routing (0 violations), extracted
+     - -104.0
+     - -28,783
+     - -31.3
+   * - hold repair after routing
+     - -104.1
+     - -29,389
+     - -15.9
+   * - finish
+     - -120.2
+     - -49,810
+     - -15.9
+
+138,940 cells, SLVT 5.5%. The register bus is no longer among the failing
+paths. After the clock tree, on placement estimates, the worst groups are all
+port budgets: ``egr_ready`` into the FIFOs' registers, SRAM read enables and
+output clock gates (-149.0 ps, 16 streams), ``fbus_in`` into
+``u_fbus_stage1`` (-118.4 ps, 477 endpoints), ``ing_data`` and ``ing_ctrl``
+into the slices (-107.2 ps at ``u_slice2``), and ``u_fbus_stage2`` to
+``fbus_out`` (-60.7 ps). The extraction reads 48 pins over the slew limit
+(1,498 before), the worst the foreign bus from ``u_slice1``'s ``fbus_out``
+straight into ``u_slice2``'s ``fbus_in`` (453 ps against 296 ps). The
+project's routing check finds no marker on the top's final DEF (159,795
+nets).
+
+Flat timing of both rebuilt levels (``make flat_timing``, their final
+netlists and extractions, the slice's under each instance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup worst (ps)
+     - hold worst (ps)
+   * - func, SS
+     - -104.9, ``egr_ready[11]`` to a FIFO read pointer
+     - +5.3
+   * - func, FF
+     - +92.0
+     - -15.9, ``g_event[0].cpl_len_line`` stage to stage
+   * - shift, SS
+     - pass
+     - pass
+   * - shift, FF
+     - +783.1
+     - -15.9, the same event line stage
+
+The mean clock arrival at SS is 1,048.3 to 1,087.3 ps over the slices'
+registers and 1,075.0 ps over the top's: a spread of 39.0 ps against 20.

@@ -298,3 +298,91 @@ typical-only views are estimates.
      - -
      - 0
      - 23,315
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (slice, flow)
+     - placement
+     - 4.7
+     - 0
+     - -28.1
+     - -
+     - -
+     - 15,127
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (slice, flow)
+     - clock tree
+     - 4.0
+     - 0
+     - 6.3
+     - -
+     - -
+     - 15,765
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (slice, flow)
+     - global route
+     - -10.9
+     - -91
+     - 0.9
+     - 5 gcell edges, one track
+     - -
+     - 16,560
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (slice, flow)
+     - detailed routing, extracted
+     - -17.0
+     - -740
+     - 3.7
+     - -
+     - 0
+     - 16,560
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (slice, flow)
+     - repair after routing, finish, GDS
+     - 8.7
+     - 0
+     - 8.7
+     - -
+     - 0
+     - 16,656
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - placement
+     - 13.0
+     - 0
+     - 2.4
+     - -
+     - -
+     - 21,886
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - clock tree
+     - -115.6
+     - -54,898
+     - -33.3
+     - -
+     - -
+     - 22,713
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - global route
+     - -155.8
+     - -141,476
+     - -47.5
+     - 8 gcell edges, one track
+     - -
+     - 22,713
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - detailed routing, extracted
+     - -104.0
+     - -28,783
+     - -31.3
+     - -
+     - 0
+     - 22,713
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - hold repair after routing
+     - -104.1
+     - -29,389
+     - -15.9
+     - -
+     - 0
+     - 23,315
+   * - `2026-12-25-closure <2026-12-25-closure.rst>`_ (top, flow)
+     - finish, GDS
+     - -120.2
+     - -49,810
+     - -15.9
+     - -
+     - 0
+     - 23,315
