@@ -224,3 +224,103 @@ netlists and extractions, the slice's under each instance):
 
 The mean clock arrival at SS is 1,048.3 to 1,087.3 ps over the slices'
 registers and 1,075.0 ps over the top's: a spread of 39.0 ps against 20.
+
+The scan shift simulation of the rebuilt top (``make scan_shift``) passes
+through all 16 chains (7,933 to 7,941 flops each, through the four slices and
+the top's segment), and the four-state reset run (``make fourstate``) passes
+its 16 checks. The targets check (``make check_targets``) passes utilisation
+(60.6% at placement), SLVT shares (11.9% and 5.5%), aspect (1.97), channel
+widths (12 um), the foreign bus's two stages on all 1,088 bits and the port
+budgets of the plan, and fails on the partition budgets in all four placed
+contexts (setup at SS down to -295.3 ps at the foreign bus pair of
+``u_slice0``, -671.7 ps at ``scan_out[15]`` of ``u_slice3``) and the clock
+spread (40.3 ps in the views, 40.0 ps flat, against 20).
+
+CI
+--
+
+A fresh clone of commit 4fec90d, with an empty HOME and the default thread
+count, passed ``.ci/run`` in 4,045 s: tests, bench with coverage and mutants
+under sign-off (the top's mutants pass, survivor 10 as before), both levels
+through detailed routing on the slice's views, early sign-off of both,
+floorplan checks, and equivalence of the top; the slice's equivalence job
+ends inconclusive on its wall budget, as listed.
+
+Sign-off runs
+-------------
+
+The rebuilt slice went through a whole ``signoff run`` on eight cores
+(``build/signoff/xbar_slice``, layout of 8289d90, started 14:15). In order of
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - seconds
+   * - lock, size, design, structure
+     - pass
+     - 94
+   * - equiv (6 items), bench (15), coverage
+     - pass
+     - 532
+   * - LVS, rtl
+     - pass
+     - 1,078
+   * - crossings, gate-level simulation (24 items)
+     - pass
+     - 1,912
+   * - mutants
+     - pass
+     - 2,966
+   * - DRC, grid
+     - pass
+     - 4,139
+   * - macros (11 items), placement
+     - pass
+     - 5,362
+   * - power
+     - pass
+     - 6,645
+   * - parasitics, electrical (13 items), slack (36 items), corners
+     - pass
+     - 7,541
+
+Its IR step read a worst static drop on VDD of 6.4 mV, 0.91% of 0.7 V,
+against the slice's 1.0% (``ir/VDD.log``; 2.78% before the banks' grid). Its
+routing step marked 33, 25, 40, 63, 60 and 54 spots in the six strips at
+17/7 um gcells, then 16 and 30 in the first two strips at 3 um, and waited;
+the constraint audit of func mode at SS ran from 16:22 and was still going
+through the ports (col_in) at 17:44.
+
+The top's whole run (``build/signoff/xbar_tile``) passed lock, design, size,
+structure, equiv, bench (16 items), coverage and crossings, and was then
+killed by the kernel's out-of-memory handler at 18.8 GB beside the slice's
+run. A run of the layout and timing groups (``build/signoff/tile_layout``)
+passed rtl on the packed RTL (6 items) and was ended to give the slice's run
+the memory. A run of slack and electrical alone (``build/signoff/tile_timing2``)
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - pins over the slew limit
+   * - func, SS
+     - -110.0 (``egr_ready[11]``)
+     - -6.6
+     - 92
+   * - func, FF
+     - +79.7
+     - -24.4
+     - 65
+   * - shift, SS
+     - +230.4
+     - -6.6
+     - 92
+
+The worst slews are ``_135332_/B2`` (545 ps against 320 ps) and the foreign
+bus from ``u_slice1``'s ``fbus_out`` into ``u_slice2``'s ``fbus_in``.
