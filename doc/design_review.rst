@@ -220,7 +220,7 @@ Mutants that survive
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. At the top the testbench kills 29 and 20 of them (CI at
-commit 9b71538), above the check's bars of 26 and 14. Mutants 5 and 95,
+commit 9b71538, and again at 4fec90d), above the check's bars of 26 and 14. Mutants 5 and 95,
 survivors of earlier runs, were proved equivalent to the design in that run
 (the register's reset and the redundant ``~phase`` term). One survives and stands as a known gap of
 the testbench.
@@ -238,7 +238,8 @@ the testbench.
        applies. Only a scan test of the netlist can show it, and none is run.
 
 The slice's draw, run through the top's twelve tests, kills 26 of 30 and 18
-of 20, above both bars. Mutant 24 is shown by the idle-column latency check
+of 20, above both bars (and the same survivors in the whole run of the
+rebuilt slice at 8289d90). Mutant 24 is shown by the idle-column latency check
 of ``test=latency``, and control mutants 94 and 101 by the two-row
 descriptor race of ``test=slice_pairs``. The survivors stand as known gaps.
 
