@@ -323,4 +323,9 @@ read:
      - 92
 
 The worst slews are ``_135332_/B2`` (545 ps against 320 ps) and the foreign
-bus from ``u_slice1``'s ``fbus_out`` into ``u_slice2``'s ``fbus_in``.
+bus from ``u_slice1``'s ``fbus_out`` into ``u_slice2``'s ``fbus_in``. The
+first is a register bus read line: ``g_rb[2].rdata_line[40]`` drives a
+BUFx16f (``hop6496``) at the band's top edge, whose net ``hop6497`` climbs
+218 um over ``u_slice3`` on M7 to the channel between ``u_slice2`` and
+``u_slice3``, where the gate ``_135332_`` that it feeds stands; the gate's
+place, far from the line's stages, is not yet traced.
