@@ -63,8 +63,8 @@ changed RTL in the simulator.
 Routing check
 -------------
 
-The routing check of that whole run was still running when the session that
-started it ended. Run again (``--only routing,ir``), it marked 63 and 35 spots
+The routing check of that whole run had not reported when the run was
+ended. Run again (``--only routing,ir``), it marked 63 and 35 spots
 in its first two strips. The markers follow the check's tiling rather than
 the layout. On the same final DEF (layout of 9b71538), the router checker that
 the check runs marks, in the first strip (x up to 87.264 um):
