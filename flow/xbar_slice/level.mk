@@ -107,17 +107,18 @@ SLICE_VIEWS_STAGE ?= finish
 slice_views_env = $(call slice_env,$(SLICE_VIEWS_STAGE),views) FLOW_SDC=$(SLICE)/views/views.sdc \
   VIEWS_CLOCKS=propagated VIEWS_PARASITICS=$(if $(filter finish,$(SLICE_VIEWS_STAGE)),$(SLICE)/final.spef,placement)
 
-$(SLICE)/views/views.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(SLICE)/views/views.inputs: $(SLICE)/$(SLICE_VIEWS_STAGE).odb $(SLICE_SDC) flow/xbar_slice/views.tcl flow/lib/kit.tcl \
+  tools/tools.mk FORCE
+	$(call stamp_inputs,$(SLICE_VIEWS_STAGE))
 
-$(SLICE)/views/xbar_slice.lef $(SLICE)/views/xbar_slice_slow.lib &: $(SLICE)/$(SLICE_VIEWS_STAGE).odb \
-  $(SLICE)/views/views.sdc flow/xbar_slice/views.tcl flow/lib/kit.tcl
+$(SLICE)/views/views.sdc: $(SLICE)/views/views.inputs
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
+
+$(SLICE)/views/xbar_slice.lef $(SLICE)/views/xbar_slice_slow.lib &: $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
 	VIEWS_CORNER=slow $(slice_views_env) $(call layout_step,flow/xbar_slice/views.tcl,$(SLICE)/views/slow.log) \
 	  || { tail -20 $(SLICE)/views/slow.log; exit 1; }
 
-$(SLICE)/views/xbar_slice_%.lib: $(SLICE)/$(SLICE_VIEWS_STAGE).odb $(SLICE)/views/views.sdc flow/xbar_slice/views.tcl \
-  flow/lib/kit.tcl
+$(SLICE)/views/xbar_slice_%.lib: $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
 	VIEWS_CORNER=$* $(slice_views_env) $(call layout_step,flow/xbar_slice/views.tcl,$(SLICE)/views/$*.log) \
 	  || { tail -20 $(SLICE)/views/$*.log; exit 1; }
 
