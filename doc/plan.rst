@@ -313,8 +313,8 @@ crosspoints that hold one, when all of these hold:
   grant of a packet of length L;
 - no long packet's length is still awaited;
 - the backlog is at most ``BACKLOG_MAX`` beats. The backlog is the egress
-  FIFO's occupancy (its output register included) plus the beats granted but
-  not yet written into the FIFO.
+  FIFO's occupancy (its output, skid and port registers included) plus the
+  beats granted but not yet written into the FIFO.
 
 The scheduler is pipelined. The round-robin choice of the next candidate is
 registered one cycle, and its head code, length and long flag the next. The
@@ -343,10 +343,18 @@ Egress FIFO
 -----------
 
 Each stream has a 64-beat FIFO in three ``fakeregfile_64x64`` (136 of the 192
-bits used) and an output register that drives ``egr_data``, ``egr_ctrl`` and
-``egr_valid``. A beat leaves when ``egr_valid`` and ``egr_ready`` are both 1.
-A beat bypasses the SRAMs when the FIFO is empty, so that an idle stream
-has the shortest latency. The column is held while the FIFO's occupancy is
+bits used), an output register, and a port stage whose port register drives
+``egr_data``, ``egr_ctrl`` and ``egr_valid``. A beat leaves when ``egr_valid``
+and ``egr_ready`` are both 1. A beat bypasses the SRAMs when the FIFO is empty,
+so that an idle stream has the shortest latency.
+
+``egr_ready`` arrives 450 ps into the cycle (its port budget), so it reaches
+only the port stage: the port register and a skid register beside it, a
+registered ready. The output register moves its beat on while the skid
+register is empty; a beat that moves while the port holds a stalled beat waits
+in the skid register and is the next to leave. The FIFO's read enables,
+pointers and occupancy therefore follow registered signals, and a ready stream
+still takes a beat in every cycle. The column is held while the FIFO's occupancy is
 48 beats or more, which leaves room for every beat that the chain and the
 skewed holds may still deliver.
 
@@ -367,10 +375,10 @@ stream idle and ready:
      - 3
    * - chain, slice s to slice 3
      - 4 - s
-   * - top input register and egress output register
-     - 2
+   * - top input register, egress output register and port register
+     - 3
    * - total
-     - 12 of 16
+     - 13 of 16
 
 From the read of a segment's fourth beat to its credit on the west edge: free
 request 1, bank write 1 (up to 3 when other writes wait), credit register and

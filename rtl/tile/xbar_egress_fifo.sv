@@ -53,6 +53,14 @@ module xbar_egress_fifo
   logic output_clk;
   logic take;
   logic [CHAIN_W-1:0] output_beat;
+  logic stage_ready;
+  logic move;
+  logic port_load;
+  logic port_take;
+  logic port_valid;
+  logic [CHAIN_W-1:0] port_beat;
+  logic skid_valid;
+  logic [CHAIN_W-1:0] skid_beat;
 
   // write every beat of a column cycle into the SRAMs, one cycle before the input register
   // offers it, so that a beat queued behind the read stage is readable in time and the
@@ -73,8 +81,8 @@ module xbar_egress_fifo
 
   // The SRAM output is the read stage, since it holds the last word read until the next read.
   // The input register bypasses the SRAMs only when its beat is the next in order.
-  assign take = output_valid & egr_ready;
-  assign output_free = ~output_valid | egr_ready;
+  assign take = output_valid & stage_ready;
+  assign output_free = ~output_valid | stage_ready;
   // The occupancy stays below 64, so the pointers alone tell how many beats the SRAMs hold.
   assign stored_any = write_pointer != read_pointer;
   assign stored_one = write_pointer == read_pointer_next;
@@ -101,7 +109,7 @@ module xbar_egress_fifo
     );
   end
 
-  // egr_ready arrives late in the cycle, so the counts only choose between precomputed values,
+  // the stage's ready comes late in the cycle, so the counts only choose between precomputed values,
   // which are kept as nets to stop synthesis from folding the late bit into a carry chain
   assign read_pointer_next = read_pointer + 6'd1;
   assign occupancy_up = occupancy + COUNT_W'(1);
@@ -156,9 +164,53 @@ module xbar_egress_fifo
     end
   end
 
-  assign egr_data = output_beat[BEAT_W-1:0];
-  assign egr_ctrl = output_beat[CHAIN_W-1:BEAT_W];
-  assign egr_valid = output_valid;
+  // Port stage with a registered ready. egr_ready arrives 450 ps into the cycle (the port budget)
+  // and reaches only the port and skid registers' load terms; the FIFO behind them sees the skid
+  // register's state. A beat that leaves the output register while the port holds a stalled beat
+  // waits in the skid register, so the stream keeps one beat per cycle.
+  assign stage_ready = ~skid_valid;
+  assign move = output_valid & ~skid_valid;
+  assign port_load = ~port_valid | egr_ready;
+  assign port_take = port_valid & egr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      port_valid <= skid_valid | move;
+      skid_valid <= 1'b0;
+    end else if (move) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid register takes the output register's beat whenever it is empty. Neither register is
+  // clock-gated: behind a gate of their own the clock tree clocked them 130 ps after the other
+  // registers at SS, which the port's budget could not spare.
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_beat <= output_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_beat[CHAIN_W-1:BEAT_W] <= '0;
+    end else if (port_load) begin
+      port_beat[CHAIN_W-1:BEAT_W] <= skid_valid ? skid_beat[CHAIN_W-1:BEAT_W] : output_beat[CHAIN_W-1:BEAT_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_beat[BEAT_W-1:0] <= skid_valid ? skid_beat[BEAT_W-1:0] : output_beat[BEAT_W-1:0];
+    end
+  end
+
+  assign egr_data = port_beat[BEAT_W-1:0];
+  assign egr_ctrl = port_beat[CHAIN_W-1:BEAT_W];
+  assign egr_valid = port_valid;
 
   // At most 8 column cycles are past the hold decision (6 in the delay line and 2 in the
   // occupancy and hold registers), so any level up to 56 keeps the 64 entries from overflowing.
@@ -175,13 +227,16 @@ module xbar_egress_fifo
         default: occupancy <= occupancy;
       endcase
       hold <= occupancy >= COUNT_W'(HOLD_LEVEL);
-      beat_taken <= take;
-      packet_taken <= take & output_beat[BEAT_W+6];
+      beat_taken <= port_take;
+      packet_taken <= port_take & port_beat[BEAT_W+6];
     end
   end
 
 `ifndef SYNTHESIS
   fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) write |-> occupancy < COUNT_W'(DEPTH));
+  // a stalled beat stays on the port unchanged until it is taken
+  port_stall_stable: assert property (@(posedge clk) disable iff (!rst_n) egr_valid && !egr_ready |=> egr_valid && $stable(egr_data) && $stable(egr_ctrl));
+  skid_only_behind_port: assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> port_valid);
 `endif
 
 endmodule
