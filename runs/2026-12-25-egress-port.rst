@@ -35,6 +35,88 @@ cycle: the bench's ``latency`` run reads ``grant_to_egress_cycles`` 14
 with the odd-phase wait on top. The twelve bench runs pass on the changed RTL
 in the simulator, ``backlog``, ``full`` and ``workload`` among them.
 
+The top rebuilt from synthesis on the changed RTL (build of this commit,
+eight threads), against the build of the RTL before it, in the flow's own
+figures (setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before: WNS, TNS, hold
+     - after: WNS, TNS, hold
+   * - clock tree (placement wires)
+     - -115.6, -54,898, -33.3
+     - -73.7, -117,550, -53.3
+   * - detailed route, extracted
+     - -104.0, -28,783, -31.3
+     - -73.3, -82,461, -42.2
+   * - repair (hold, rerouted, extracted)
+     - -104.1, -29,389, -15.9
+     - -73.4, -84,313, -8.1
+   * - finish
+     - -120.2, -49,810, -15.9
+     - -106.9, -188,683, -8.1
+
+The worst setup and hold both improve, and the total gets worse: on the
+finished top with its extraction at both corners, 2,109 endpoints from
+``egr_ready`` into the port registers' load multiplexers miss setup by up to
+73.4 ps. Those paths carry hold cells (up to 112 ps at SS) that the port
+registers need at FF: the input counts from the register nearest the mean
+clock arrival, at 1.1 ns after the clock port at SS, and the derates on that
+latency (5% early and late) leave the port path some 65 ps of hold to cover
+at FF. The egress port now misses for the same reason as the ingress and
+foreign bus ports, the depth of the top's clock tree, and no longer for the
+FIFO's read logic behind it.
+
+Checks of the rebuilt top
+-------------------------
+
+On the build of commit 289a5ff (both levels' final netlists and
+extractions; the slice is the layout of 8289d90):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off timing run (``--only parasitics,slack,electrical,clocks,corners``,
+       ``build/signoff/tile_timing3``)
+     - setup at SS -115.8 ps (``g_stream[10].u_sched.candidate_beats[5]`` to
+       ``backlog[7]``: the placement put the register far from the adder, and
+       repair strung seven slew buffers on the wire, 0.5 ns of it), 2,752 of
+       89,432 endpoints; ``egr_ready`` into the port registers -68.9 ps (before:
+       -110.0 ps, the FIFO's read pointer); hold -8.4 ps at SS, -20.8 ps at FF
+       (before -6.6 and -24.4); slew 116 pins over at SS, 77 at FF (before 92
+       and 65); parasitics and corners pass
+   * - flat timing, both levels (``make flat_timing``)
+     - setup at SS -74.7 ps (``egr_ready[9]`` into a port register), hold at FF
+       -8.1 ps; clock means 1,060.6 to 1,076.2 ps in the slices and 1,063.5 ps
+       at the top (SS), a spread of 15.6 ps (39.0 ps before)
+   * - targets (``make check_targets``)
+     - 10 fail, 3 not measured (IR, no whole run in this build folder):
+       partition budgets in all four contexts, and the spread in the views,
+       21.4 ps against 20; the flat spread, 19.1 ps at most, passes
+   * - scan shift, 16 chains (``make xbar_tile.scan_shift``)
+     - pass, 8,207 to 8,215 flops a chain
+   * - four-state after each reset (``make xbar_tile.fourstate``)
+     - pass, 50 checks
+   * - routing, the project's stand-in (``make xbar_tile.route_check``)
+     - pass: 171,615 nets, no marker, no net without wire
+   * - CI (fresh clone, empty HOME)
+     - pass in 4,478 s; top mutants 29 of 30 and 20 of 20, coverage 99.8% of
+       lines and 99.4% of branches, grant to egress 14 cycles
+
+The sign-off timing's worst path is new with this build and lies inside the
+scheduler, not at a port; it is a placement outlier for the next top
+iteration (the register belongs beside the backlog adder), not an effect of
+the egress change. The whole sign-off run of this top was started at -j 2
+beside the slice's whole run and stopped after 35 minutes for this timing
+run, since it could not end within the session: the top's run needs about
+30 GB (the earlier run at -j 4 was killed for memory at 29.8 GB, after
+lock, size, design, structure, equiv, rtl, bench, coverage, crossings,
+placement, gatesim, mutants and grid had passed on the previous layout).
+
 Clock spine trial (not kept)
 ----------------------------
 

@@ -386,3 +386,43 @@ typical-only views are estimates.
      - -
      - 0
      - 23,315
+   * - `2026-12-25-egress-port <2026-12-25-egress-port.rst>`_ (top, flow)
+     - clock tree
+     - -73.7
+     - -117,550
+     - -53.3
+     - -
+     - -
+     - 25,270
+   * - `2026-12-25-egress-port <2026-12-25-egress-port.rst>`_ (top, flow)
+     - global route
+     - -160.1
+     - -343,991
+     - -57.5
+     - 55 gcell edges, one track
+     - -
+     - 25,270
+   * - `2026-12-25-egress-port <2026-12-25-egress-port.rst>`_ (top, flow)
+     - detailed routing, extracted
+     - -73.3
+     - -82,461
+     - -42.2
+     - -
+     - 0
+     - 25,270
+   * - `2026-12-25-egress-port <2026-12-25-egress-port.rst>`_ (top, flow)
+     - hold repair after routing
+     - -73.4
+     - -84,313
+     - -8.1
+     - -
+     - 0
+     - 25,896
+   * - `2026-12-25-egress-port <2026-12-25-egress-port.rst>`_ (top, flow)
+     - finish, GDS
+     - -106.9
+     - -188,683
+     - -8.1
+     - -
+     - 0
+     - 25,896
