@@ -22,7 +22,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final.spef
 
-# the extraction annotates one corner; both read the same wires
+# The extraction annotates one corner, and both read the same wires. The constraints follow them,
+# since the port delays count from the mean clock arrival on these wires, and the wires are read again.
+# Read before the extraction, the constraints took a register 33.5 ps later than the mean as the
+# reference of every port (finish -106.9 ps against -73.4 ps on the same database).
+foreach corner {slow fast} {
+  read_spef -corner $corner $final.spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $final.spef
 }
