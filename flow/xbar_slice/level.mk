@@ -101,7 +101,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/lib/merge_gds.py
 	  -rd lefs="$(SLICE_LEFS)" -rd cells="$(SLICE_CELL_GDS)" -rd empty='fake.*' -r flow/lib/merge_gds.py \
 	  > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
 
-# Views for the top, one corner a session, from the finished slice or, with SLICE_VIEWS_STAGE=cts, from
+# Views for the top, one corner a session, each with the mean clock arrival at the registers (.clock), from the finished slice or, with SLICE_VIEWS_STAGE=cts, from
 # its clock tree. The constraints lose their input drivers, which the timing model would add to every arc.
 SLICE_VIEWS_STAGE ?= finish
 slice_views_env = $(call slice_env,$(SLICE_VIEWS_STAGE),views) FLOW_SDC=$(SLICE)/views/views.sdc \
@@ -114,11 +114,12 @@ $(SLICE)/views/views.inputs: $(SLICE)/$(SLICE_VIEWS_STAGE).odb $(SLICE_SDC) flow
 $(SLICE)/views/views.sdc: $(SLICE)/views/views.inputs
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
-$(SLICE)/views/xbar_slice.lef $(SLICE)/views/xbar_slice_slow.lib &: $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
+$(SLICE)/views/xbar_slice.lef $(SLICE)/views/xbar_slice_slow.lib $(SLICE)/views/xbar_slice_slow.clock &: \
+  $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
 	VIEWS_CORNER=slow $(slice_views_env) $(call layout_step,flow/xbar_slice/views.tcl,$(SLICE)/views/slow.log) \
 	  || { tail -20 $(SLICE)/views/slow.log; exit 1; }
 
-$(SLICE)/views/xbar_slice_%.lib: $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
+$(SLICE)/views/xbar_slice_%.lib $(SLICE)/views/xbar_slice_%.clock: $(SLICE)/views/views.inputs $(SLICE)/views/views.sdc
 	VIEWS_CORNER=$* $(slice_views_env) $(call layout_step,flow/xbar_slice/views.tcl,$(SLICE)/views/$*.log) \
 	  || { tail -20 $(SLICE)/views/$*.log; exit 1; }
 

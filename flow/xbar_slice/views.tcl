@@ -24,3 +24,30 @@ write_timing_model -library_name xbar_slice_$corner $::env(FLOW_OUT)/xbar_slice_
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/xbar_slice.lef
 }
+
+# Mean clock arrival at the slice's registers from its clock pin, midway between early and late, for
+# the top to balance its own registers against. Clock gates and macros are not registers of the tree.
+set arrivals {}
+set lates {}
+foreach pin [all_registers -clock_pins -rise_clock core_clk -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "views: no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+  lappend lates $late
+}
+if {[llength $arrivals] == 0} {
+  error "views: no registers on core_clk"
+}
+set clock_file [open $::env(FLOW_OUT)/xbar_slice_$corner.clock w]
+puts $clock_file [format "# clock arrival (ps) at the %d registers of core_clk from the clock pin at %s: mean midway, mean late, least and most midway" \
+  [llength $arrivals] $corner]
+puts $clock_file [format "core_clk %.1f %.1f %.1f %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $clock_file

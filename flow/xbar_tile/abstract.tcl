@@ -20,5 +20,10 @@ read_db $::env(ABSTRACT_DB)
 read_sdc $::env(ABSTRACT_SDC)
 write_timing_model -library_name xbar_slice_$corner $::env(ABSTRACT_DIR)/xbar_slice_$corner.lib
 if {$corner eq "slow"} {
+  # the floorplan has no clock tree: its registers are clocked at the pin
+  set clock_file [open $::env(ABSTRACT_DIR)/xbar_slice_$corner.clock w]
+  puts $clock_file "# clock arrival (ps) at the registers of core_clk from the clock pin, before the slice's tree"
+  puts $clock_file "core_clk 0.0 0.0 0.0 0.0"
+  close $clock_file
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/xbar_slice.lef
 }

@@ -9,12 +9,20 @@ TILE_MACROS := fakeregfile_64x64
 TILE_SLICE_VIEWS := $(if $(wildcard $(SLICE)/views/xbar_slice.lef),$(SLICE)/views,$(TILE)/abstract)
 TILE_SLICE_FILES := $(addprefix $(TILE_SLICE_VIEWS)/,xbar_slice.lef xbar_slice_slow.lib xbar_slice_fast.lib)
 
+# The top's clock: 'stock' builds one tree from the clock port; 'spine' builds the plan's spine with a tap
+# for each region and balances the regions and the slices at SS and FF (clock_spine.tcl)
+TILE_CLOCK ?= stock
+TILE_CLOCK_SCRIPT := flow/xbar_tile/$(if $(filter spine,$(TILE_CLOCK)),clock_spine,clock).tcl
+TILE_CLOCK_FILES := $(if $(filter spine,$(TILE_CLOCK)),flow/xbar_tile/trunk.tcl \
+  $(addprefix $(TILE_SLICE_VIEWS)/,xbar_slice_slow.clock xbar_slice_fast.clock))
+
 # 1 lets a first pass of the top go on from detailed routing with violations
 TILE_ALLOW_VIOLATIONS ?= 0
 
 tile_env = FLOW_ALLOW_VIOLATIONS=$(TILE_ALLOW_VIOLATIONS) FLOW_NETLIST=$(TILE)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_REPORTS=$(TILE)/reports \
   FLOW_IN=$(TILE)/$(1).odb FLOW_OUT=$(TILE)/$(2) FLOW_SLICE_LEF=$(TILE_SLICE_VIEWS)/xbar_slice.lef \
-  FLOW_SLICE_LIB_SLOW=$(TILE_SLICE_VIEWS)/xbar_slice_slow.lib FLOW_SLICE_LIB_FAST=$(TILE_SLICE_VIEWS)/xbar_slice_fast.lib
+  FLOW_SLICE_LIB_SLOW=$(TILE_SLICE_VIEWS)/xbar_slice_slow.lib FLOW_SLICE_LIB_FAST=$(TILE_SLICE_VIEWS)/xbar_slice_fast.lib \
+  FLOW_SLICE_CLOCK=$(TILE_SLICE_VIEWS)/xbar_slice_slow.clock FLOW_SLICE_CLOCK_FAST=$(TILE_SLICE_VIEWS)/xbar_slice_fast.clock
 
 .PHONY: xbar_tile.synth xbar_tile.floorplan xbar_tile.place xbar_tile.cts xbar_tile.route xbar_tile.abstract \
   xbar_tile.detail xbar_tile.repair xbar_tile.finish xbar_tile.gds xbar_tile.pictures
@@ -43,12 +51,12 @@ $(TILE)/abstract/views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE)/abstract/xbar_slice.lef $(TILE)/abstract/xbar_slice_slow.lib &: $(SLICE)/floorplan.odb $(TILE)/abstract/views.sdc \
+$(TILE)/abstract/xbar_slice.lef $(TILE)/abstract/xbar_slice_slow.lib $(TILE)/abstract/xbar_slice_slow.clock &: $(SLICE)/floorplan.odb $(TILE)/abstract/views.sdc \
   flow/xbar_tile/abstract.tcl
 	ABSTRACT_CORNER=slow ABSTRACT_DB=$< ABSTRACT_SDC=$(TILE)/abstract/views.sdc ABSTRACT_DIR=$(TILE)/abstract \
 	  $(call layout_step,flow/xbar_tile/abstract.tcl,$(TILE)/abstract/slow.log) || { tail -20 $(TILE)/abstract/slow.log; exit 1; }
 
-$(TILE)/abstract/xbar_slice_%.lib: $(SLICE)/floorplan.odb $(TILE)/abstract/views.sdc flow/xbar_tile/abstract.tcl
+$(TILE)/abstract/xbar_slice_%.lib $(TILE)/abstract/xbar_slice_%.clock: $(SLICE)/floorplan.odb $(TILE)/abstract/views.sdc flow/xbar_tile/abstract.tcl
 	ABSTRACT_CORNER=$* ABSTRACT_DB=$< ABSTRACT_SDC=$(TILE)/abstract/views.sdc ABSTRACT_DIR=$(TILE)/abstract \
 	  $(call layout_step,flow/xbar_tile/abstract.tcl,$(TILE)/abstract/$*.log) || { tail -20 $(TILE)/abstract/$*.log; exit 1; }
 
@@ -77,11 +85,11 @@ $(TILE)/place.odb $(TILE)/place.def &: $(TILE)/place.inputs
 	$(call tile_env,floorplan,place) $(call layout_step,flow/xbar_tile/place.tcl,$(TILE)/place.log) \
 	  || { tail -20 $(TILE)/place.log; exit 1; }
 
-$(TILE)/cts.inputs: $(TILE)/place.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/clock.tcl FORCE
-	$(call stamp_inputs)
+$(TILE)/cts.inputs: $(TILE)/place.odb $(TILE_FLOW) $(TILE_SLICE_FILES) $(TILE_CLOCK_SCRIPT) $(TILE_CLOCK_FILES) FORCE
+	$(call stamp_inputs,$(filter spine,$(TILE_CLOCK)))
 
 $(TILE)/cts.odb $(TILE)/cts.def &: $(TILE)/cts.inputs
-	$(call tile_env,place,cts) $(call layout_step,flow/xbar_tile/clock.tcl,$(TILE)/cts.log) \
+	$(call tile_env,place,cts) $(call layout_step,$(TILE_CLOCK_SCRIPT),$(TILE)/cts.log) \
 	  || { tail -20 $(TILE)/cts.log; exit 1; }
 
 $(TILE)/route.inputs: $(TILE)/cts.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/route.tcl flow/xbar_tile/stages.tcl FORCE
