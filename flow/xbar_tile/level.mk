@@ -106,7 +106,7 @@ $(TILE)/detail.odb $(TILE)/detail.def &: $(TILE)/detail.inputs
 	$(call tile_env,route,detail) $(call layout_step,flow/xbar_tile/detail.tcl,$(TILE)/detail.log) \
 	  || { tail -20 $(TILE)/detail.log; exit 1; }
 
-$(TILE)/repair.inputs: $(TILE)/detail.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/repair.tcl FORCE
+$(TILE)/repair.inputs: $(TILE)/detail.odb $(TILE_FLOW) $(TILE_SLICE_FILES) flow/xbar_tile/repair.tcl $(TILE_CLOCK_FILES) FORCE
 	$(call stamp_inputs,$(TILE_ALLOW_VIOLATIONS))
 
 $(TILE)/repair.odb $(TILE)/repair.def &: $(TILE)/repair.inputs

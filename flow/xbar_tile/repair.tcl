@@ -20,36 +20,11 @@ set violations_report $::env(FLOW_REPORTS)/repair.drc.rpt
 extract_both_corners $spef
 report_stage detail_extracted
 
-# Each round repairs hold on extracted wires, routes again what changed and extracts anew. Setup is
-# not repaired here: a round of setup and design repair on the routed top (dev run r22 and the flow)
-# changed 24,000 cells, and the rerouted hops came out 74 ps worse. What the top misses in setup
-# lies in its port budgets, clock tree and register bus, not in sizing.
-set rounds 0
-set violations 0
-set previous {}
-while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 || [llength [unbuffered_inputs]] > 0)} {
-  set slacks [list [worst_slack -max] [worst_slack -min]]
-  puts [format "repair: after %d rounds setup %.1f ps, hold %.1f ps" $rounds {*}$slacks]
-
-  # a round that gained less than 2 ps of hold ends the repair
-  if {[llength $previous] && [lindex $slacks 1] - [lindex $previous 1] < 2} {
-    break
-  }
-  set previous $slacks
-  incr rounds
-  set before [cell_states]
-  global_route -start_incremental -allow_congestion
-
-  foreach net [unbuffered_inputs] {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
-  }
-
-  # the test controls' slews with their case analysis lifted, and no other wire buffered
-  if {[control_slew_violations] > 0} {
-    repair_control_nets
-  }
-  repair_timing -hold -hold_margin 5
-
+# Legalises the cells that changed since before (a dict of cell_states), routes again every net of a
+# new, resized, moved or removed cell, and extracts anew; returns the router's violations. The caller
+# has started the incremental global route before the changes.
+proc route_changes {before round} {
+  global block spef violations_report
   # only new, resized and moved cells are legalised, the others keep their routed places
   set locked {}
   foreach inst [$block getInsts] {
@@ -95,15 +70,77 @@ while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 |
       incr wired
     }
   }
-  puts [format "repair: round %d changed %d cells (%+d in all), %d nets to route, %d of them still wired" \
-    $rounds $changed [expr {[dict size $after] - [dict size $before]}] [dict size $touched] $wired]
+  puts [format "repair: round %s changed %d cells (%+d in all), %d nets to route, %d of them still wired" \
+    $round $changed [expr {[dict size $after] - [dict size $before]}] [dict size $touched] $wired]
 
   global_route -end_incremental -allow_congestion
   file delete -force $violations_report
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $violations_report -verbose 1
   set violations [count_violations $violations_report]
-  puts "repair: round $rounds left $violations router violations"
+  puts "repair: round $round left $violations router violations"
   extract_both_corners $spef
+  return $violations
+}
+
+# With the spine (clock_spine.tcl), its regions and slices are balanced again on the extracted wires
+# before the hold repair. The clock step balances them on wires estimated from the placement, which
+# read the band's many short clock wires about 85 ps slower at SS than their extraction, and the
+# slices' long hops about 40 ps slower: routed, they stood 61 ps apart at SS and 34 ps at FF.
+set violations 0
+if {[$block findInst clkbuf_trunk_tap_band] ne "NULL"} {
+  source [file dirname [info script]]/trunk.tcl
+  set spine [spine_from_block]
+  set slice_late [slice_register_latency $::env(FLOW_SLICE_CLOCK)]
+  set slice_early [slice_register_early $::env(FLOW_SLICE_CLOCK_FAST)]
+  set sides [dict create]
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [spine_arrivals $spine $slice_late $slice_early 0] slow fast
+    if {[spine_spread $slow] <= 20.0 && [spine_spread $fast] <= 20.0} {
+      break
+    }
+    set before [cell_states]
+    global_route -start_incremental -allow_congestion
+    spine_pad_round $spine $slow $fast x$round 60.0 sides
+    set violations [route_changes $before spine$round]
+  }
+  lassign [spine_arrivals $spine $slice_late $slice_early 0] slow fast
+  puts "trunk: extracted SS [join [lmap {n t} $slow {format "%s %.1f" $n $t}] {, }]"
+  puts "trunk: extracted FF [join [lmap {n t} $fast {format "%s %.1f" $n $t}] {, }]"
+  puts [format "figure clock_region_spread_slow_ps %.1f" [spine_spread $slow]]
+  puts [format "figure clock_region_spread_fast_ps %.1f" [spine_spread $fast]]
+  report_stage spine_extracted
+}
+
+# Each round repairs hold on extracted wires, routes again what changed and extracts anew. Setup is
+# not repaired here: a round of setup and design repair on the routed top (dev run r22 and the flow)
+# changed 24,000 cells, and the rerouted hops came out 74 ps worse. What the top misses in setup
+# lies in its port budgets, clock tree and register bus, not in sizing.
+set rounds 0
+set previous {}
+while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 || [llength [unbuffered_inputs]] > 0)} {
+  set slacks [list [worst_slack -max] [worst_slack -min]]
+  puts [format "repair: after %d rounds setup %.1f ps, hold %.1f ps" $rounds {*}$slacks]
+
+  # a round that gained less than 2 ps of hold ends the repair
+  if {[llength $previous] && [lindex $slacks 1] - [lindex $previous 1] < 2} {
+    break
+  }
+  set previous $slacks
+  incr rounds
+  set before [cell_states]
+  global_route -start_incremental -allow_congestion
+
+  foreach net [unbuffered_inputs] {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+  }
+
+  # the test controls' slews with their case analysis lifted, and no other wire buffered
+  if {[control_slew_violations] > 0} {
+    repair_control_nets
+  }
+  repair_timing -hold -hold_margin 5
+
+  set violations [route_changes $before $rounds]
 }
 puts "figure repair_rounds $rounds"
 puts "figure test_control_slew_violations [control_slew_violations]"

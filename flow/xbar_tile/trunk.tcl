@@ -293,10 +293,13 @@ proc early_arrival {iterm} {
   return [get_property $pin arrival_min_rise]
 }
 
-# Arrivals of the regions and the slices at SS (late) and FF (early)
-proc spine_arrivals {spine slice_late slice_early} {
+# Arrivals of the regions and the slices at SS (late) and FF (early), on wires estimated from the
+# placement, or on the wires as they stand (extracted) with estimate 0
+proc spine_arrivals {spine slice_late slice_early {estimate 1}} {
   set heads [dict get $spine heads]
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set slow [region_arrivals $heads arrival_max_rise]
   set fast [region_arrivals $heads arrival_min_rise]
   dict for {index iterm} [dict get $spine pins] {
@@ -304,6 +307,31 @@ proc spine_arrivals {spine slice_late slice_early} {
     dict set fast slice$index [expr {[early_arrival $iterm] + $slice_early}]
   }
   return [list $slow $fast]
+}
+
+proc spine_spread {arrivals} {
+  expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}
+}
+
+# The spine of a built top, found by its cells' names: the heads, the slices' clock pins, the
+# drivers of those pins and the regions' taps
+proc spine_from_block {} {
+  set block [ord::get_db_block]
+  set spine [dict create heads {} pins {} drivers {} taps {}]
+  foreach index {0 1 2 3} {
+    set iterm [[$block findInst u_slice$index] findITerm core_clk]
+    dict set spine heads $index [expr {[um [[$iterm getBBox] yMin]] - 6.0}]
+    dict set spine pins $index $iterm
+    dict set spine drivers $index [$block findInst clkbuf_trunk_slice$index]
+  }
+  foreach region {band channel0 channel1 channel2} {
+    set tap [$block findInst clkbuf_trunk_tap_$region]
+    if {$tap eq "NULL"} {
+      error "trunk: no tap for $region"
+    }
+    dict set spine taps $region $tap
+  }
+  return $spine
 }
 
 # A delay stage in front of iterm. A cell stage is a BUFx12 beside the pin (about 30 ps at SS and
@@ -325,74 +353,79 @@ proc spine_stage {name kind iterm side step} {
   }
 }
 
-# Balances the regions and the slices at both corners: each round measures the gaps to the latest at
-# SS and at FF and gives each early one the mix of cell and wire stages that fits both gaps best,
-# with the stages' delays measured on the first stages inserted.
-proc balance_clock_regions {spine slice_late slice_early step rounds} {
+# One round of the balance: each region or slice more than 15 ps early at SS or FF gets the mix of
+# cell stages and wire stages that fits both of its gaps best (cell: 30 ps at SS, 12.7 ps at FF; wire:
+# about 50 and 38). Returns the number of stages inserted; sides is the name of the caller's dict of
+# the side on which each region's next wire stage goes.
+proc spine_pad_round {spine slow fast tag step sides_name} {
+  upvar $sides_name sides
   set cell {30.0 12.7}
   set wire {50.0 38.0}
+  set target_slow [tcl::mathfunc::max {*}[dict values $slow]]
+  set target_fast [tcl::mathfunc::max {*}[dict values $fast]]
+  puts "trunk: $tag SS [join [lmap {n t} $slow {format "%s %.1f" $n $t}] {, }]"
+  puts "trunk: $tag FF [join [lmap {n t} $fast {format "%s %.1f" $n $t}] {, }]"
+  puts [format "trunk: %s spread SS %.1f FF %.1f" $tag [spine_spread $slow] [spine_spread $fast]]
+  set inserted 0
+  dict for {name time} $slow {
+    set gap_slow [expr {$target_slow - $time}]
+    set gap_fast [expr {$target_fast - [dict get $fast $name]}]
+    if {$gap_slow <= 15.0 && $gap_fast <= 15.0} {
+      continue
+    }
+    set best {0 0}
+    set best_cost [expr {max($gap_slow, $gap_fast)}]
+    for {set nc 0} {$nc <= 12} {incr nc} {
+      for {set nw 0} {$nw <= 12} {incr nw} {
+        set d_slow [expr {$nc * [lindex $cell 0] + $nw * [lindex $wire 0]}]
+        set d_fast [expr {$nc * [lindex $cell 1] + $nw * [lindex $wire 1]}]
+        set cost [expr {max(abs($d_slow - $gap_slow), abs($d_fast - $gap_fast))}]
+        if {$cost < $best_cost - 1.0} {
+          set best [list $nc $nw]
+          set best_cost $cost
+        }
+      }
+    }
+    lassign $best nc nw
+    if {$nc + $nw == 0} {
+      continue
+    }
+    if {[string match slice* $name]} {
+      set iterm [[dict get $spine drivers [string range $name 5 end]] findITerm A]
+    } else {
+      set iterm [[dict get $spine taps $name] findITerm A]
+    }
+    if {![dict exists $sides $name]} {
+      dict set sides $name 1
+    }
+    puts [format "trunk: %s gaps SS %.1f FF %.1f: %d cell and %d wire stages" $name $gap_slow $gap_fast $nc $nw]
+    for {set stage 0} {$stage < $nw} {incr stage} {
+      spine_stage ${name}_w${tag}_$stage wire $iterm [dict get $sides $name] $step
+      dict set sides $name [expr {-[dict get $sides $name]}]
+      incr inserted
+    }
+    for {set stage 0} {$stage < $nc} {incr stage} {
+      spine_stage ${name}_c${tag}_$stage cell $iterm 1 0
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
+# Balances the regions and the slices at both corners on wires estimated from the placement, in up
+# to the given number of rounds, and fails if they end more than 30 ps apart at either corner
+proc balance_clock_regions {spine slice_late slice_early step rounds} {
   set sides [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [spine_arrivals $spine $slice_late $slice_early] slow fast
-    set target_slow [tcl::mathfunc::max {*}[dict values $slow]]
-    set target_fast [tcl::mathfunc::max {*}[dict values $fast]]
-    puts "trunk: round $round SS [join [lmap {n t} $slow {format "%s %.1f" $n $t}] {, }]"
-    puts "trunk: round $round FF [join [lmap {n t} $fast {format "%s %.1f" $n $t}] {, }]"
-    puts [format "trunk: round %d spread SS %.1f FF %.1f" $round \
-      [expr {$target_slow - [tcl::mathfunc::min {*}[dict values $slow]]}] \
-      [expr {$target_fast - [tcl::mathfunc::min {*}[dict values $fast]]}]]
-    set inserted 0
-    dict for {name time} $slow {
-      set gap_slow [expr {$target_slow - $time}]
-      set gap_fast [expr {$target_fast - [dict get $fast $name]}]
-      if {$gap_slow <= 15.0 && $gap_fast <= 15.0} {
-        continue
-      }
-      set best {0 0}
-      set best_cost [expr {max($gap_slow, $gap_fast)}]
-      for {set nc 0} {$nc <= 12} {incr nc} {
-        for {set nw 0} {$nw <= 12} {incr nw} {
-          set d_slow [expr {$nc * [lindex $cell 0] + $nw * [lindex $wire 0]}]
-          set d_fast [expr {$nc * [lindex $cell 1] + $nw * [lindex $wire 1]}]
-          set cost [expr {max(abs($d_slow - $gap_slow), abs($d_fast - $gap_fast))}]
-          if {$cost < $best_cost - 1.0} {
-            set best [list $nc $nw]
-            set best_cost $cost
-          }
-        }
-      }
-      lassign $best nc nw
-      if {$nc + $nw == 0} {
-        continue
-      }
-      if {[string match slice* $name]} {
-        set iterm [[dict get $spine drivers [string range $name 5 end]] findITerm A]
-      } else {
-        set iterm [[dict get $spine taps $name] findITerm A]
-      }
-      if {![dict exists $sides $name]} {
-        dict set sides $name 1
-      }
-      puts [format "trunk: %s gaps SS %.1f FF %.1f: %d cell and %d wire stages" $name $gap_slow $gap_fast $nc $nw]
-      for {set stage 0} {$stage < $nw} {incr stage} {
-        spine_stage ${name}_w${round}_$stage wire $iterm [dict get $sides $name] $step
-        dict set sides $name [expr {-[dict get $sides $name]}]
-        incr inserted
-      }
-      for {set stage 0} {$stage < $nc} {incr stage} {
-        spine_stage ${name}_c${round}_$stage cell $iterm 1 0
-        incr inserted
-      }
-    }
-    if {$inserted == 0} {
+    if {[spine_pad_round $spine $slow $fast $round $step sides] == 0} {
       break
     }
   }
   lassign [spine_arrivals $spine $slice_late $slice_early] slow fast
   foreach arrivals [list $slow $fast] {
-    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-    if {$spread > 30.0} {
-      error "trunk: the regions' and slices' registers are still [format %.1f $spread] ps apart"
+    if {[spine_spread $arrivals] > 30.0} {
+      error "trunk: the regions' and slices' registers are still [format %.1f [spine_spread $arrivals]] ps apart"
     }
   }
   return [list $slow $fast]
