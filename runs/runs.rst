@@ -426,3 +426,43 @@ typical-only views are estimates.
      - -
      - 0
      - 25,896
+   * - `2026-12-26-clock-spine <2026-12-26-clock-spine.rst>`_ (top, flow)
+     - clock tree, spine (``TILE_CLOCK=spine``)
+     - -60.5
+     - -21,650
+     - +0.9
+     - -
+     - -
+     - 25,504
+   * - `2026-12-26-clock-spine <2026-12-26-clock-spine.rst>`_ (top, flow)
+     - global route, spine
+     - -90.4
+     - -67,683
+     - -25.4
+     - 15 congestion spots
+     - -
+     - 25,504
+   * - `2026-12-26-clock-spine <2026-12-26-clock-spine.rst>`_ (top, flow)
+     - detailed routing, extracted, spine
+     - -55.8
+     - -15,673
+     - -9.4
+     - -
+     - 0
+     - 25,504
+   * - `2026-12-26-clock-spine <2026-12-26-clock-spine.rst>`_ (top, flow)
+     - spine balanced on the extraction
+     - -54.4
+     - -15,286
+     - -3.0
+     - -
+     - 0
+     - 25,507
+   * - `2026-12-26-clock-spine <2026-12-26-clock-spine.rst>`_ (top, flow)
+     - hold repair and finish, spine
+     - -54.5
+     - -15,956
+     - +1.8
+     - -
+     - 0
+     - 26,122
