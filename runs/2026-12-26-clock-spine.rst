@@ -131,6 +131,15 @@ the reset line into ``u_slice3``. The spine is a flow option and not yet the
 flow: this session's sign-off runs are on the stock tree, and the spine's build
 has had no sign-off timing run and no budget run (``make check_targets``).
 
+The band's tree spends skew on timing: on the spine build its registers
+arrive from 871.8 ps (tenth percentile) to 946.9 ps at SS and from 477.9 to
+525.3 ps at FF, and the egress port registers among them from 861.2 to
+933.6 ps, so that some port paths meet a capture clock 30 ps after the mean
+at FF. A build with the trees' skew bounded to 25 ps (``-max_skew 25``)
+brought the band's tree from 27.5 to 20.5 ps of skew at the clock step, and
+finished worse: -78.7 ps of setup at SS, TNS -33,089 ps, hold -1.3 ps at FF.
+The bound is not kept.
+
 The finish stage's reading
 --------------------------
 
