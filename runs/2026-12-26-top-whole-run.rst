@@ -1,0 +1,58 @@
+Top sign-off: whole run, and the rest in a run of its own
+=========================================================
+
+The top of commit 289a5ff (the egress port stage; later commits up to
+cb2f840 change records only), with the slice of commit 8289d90, in the build
+folder of that commit (stock clock tree). Runs of the sign-off command, from
+the project's root.
+
+Whole run
+---------
+
+``signoff run signoff/xbar_tile.toml -j 8 --record`` from 01:55, beside a run
+of the slice's remaining groups (``2026-12-26-slice-whole-run.rst``). It
+reported::
+
+    signoff 1.6d: xbar_tile (block, asap7); logs in build/signoff/xbar_tile
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 133 s
+    PASS  design       14 of 14 items passed, 135 s
+    PASS  structure    6 of 6 items passed, 145 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 481 s
+    PASS  bench        16 of 16 items passed, 522 s
+    PASS  coverage     3 of 3 items passed, 573 s
+    PASS  rtl          6 of 6 items passed, 579 s
+    PASS  placement    4 of 4 items passed, 689 s
+    PASS  gatesim      24 of 24 items passed, 1574 s
+    PASS  mutants      2 of 2 items passed, 1864 s
+    PASS  crossings    7 of 7 items passed, 2582 s
+    ERROR power        0 of 1 items passed, 3772 s
+            error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+    ERROR ir           0 of 1 items passed, 3772 s
+            error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+    PASS  grid         7 of 7 items passed, 4306 s
+    PASS  macros       11 of 11 items passed, 6807 s
+
+The mutant draw kills 29 of 30 and 20 of 20 (survivor 10, the test enable of
+one clock gate, as before). At 04:37 (2 h 42 min in, during DRC and the
+timing sessions) the kernel's out-of-memory handler ended the run: its own
+process had grown to 35.8 GB, beside the slice's run (11 GB) and a layout
+step of the spine trial (4.7 GB, killed first). The top's whole run needs
+the machine to itself.
+
+Power and IR drop cannot run at the top
+---------------------------------------
+
+The top's locked limits give the power of each SRAM under ``power.macro_mw``,
+the slice's ``fakeram7_64x256`` and ``fakeregfile_32x46`` among them. At the
+top those SRAMs stand inside ``xbar_slice``, which the layout holds as one
+macro, and the command stops both checks with the error above. The macro check
+of the same run notes the same SRAMs as not placed at this level and goes on.
+The limits are true of the tile, and the command cannot apply them to a
+hardened block's SRAMs: ``xbar_tile:power`` and ``xbar_tile:ir`` are pending
+rows whose reasons start with 'tool:'. No stand-in for the top's power and
+drop was run in this session; the slice's own power and drop checks pass
+(VDD 0.91% against 1.0%).
