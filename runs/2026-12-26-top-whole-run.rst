@@ -53,6 +53,40 @@ macro, and the command stops both checks with the error above. The macro check
 of the same run notes the same SRAMs as not placed at this level and goes on.
 The limits are true of the tile, and the command cannot apply them to a
 hardened block's SRAMs: ``xbar_tile:power`` and ``xbar_tile:ir`` are pending
-rows whose reasons start with 'tool:'. No stand-in for the top's power and
-drop was run in this session; the slice's own power and drop checks pass
-(VDD 0.91% against 1.0%).
+rows whose reasons start with 'tool:'. The slice's own power and drop checks
+pass (VDD 0.91% against 1.0%).
+
+The project's stand-in, ``make power_ir`` (``scripts/power_ir.tcl``), takes
+each level's finished database and extraction at the typical corner, 0.2
+transitions a clock period on every net that no clock drives (the
+specification gives no workload for power), and the integration notes' SRAM
+powers in place of the SRAM views' own. The slice's total is each slice
+instance's power at the top. The drop is solved on VDD and VSS with the chip's
+bump array as the sources (bumps of alternate rails on a 50 um grid, 10 um
+each, on M9; M8 and M9 take the extraction rules' resistances, which the
+kit's layer table lacks) and judged against the top's 2.0% of each rail. On
+the top of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - slice power (cells 95.0 mW, 32 + 16 SRAMs 41.6 mW)
+     - 136.6 mW
+   * - tile power (top cells 150.0 mW, 48 FIFO SRAMs, 4 slices)
+     - 710.8 mW
+   * - drop on VDD, VSS (2,077,649 pins)
+     - 27.09 mV (3.87%), 26.96 mV (3.85%): fails against 2.0%
+   * - worst pins
+     - the east end of the band (x 473 um, y 118 um); the slices' pins
+       read 680.6 to 686.6 mV
+
+The check fails on a missing extraction ('POWER_IR FAIL: missing ...') and
+passes the same layout against a limit of 5%. The drop follows the band's
+cell power, which the activity figure sets: the band holds the schedulers and
+FIFOs in 527 by 139 um and has rails on M1 and M2 and straps on M5 and M6 only
+where there are cells. The grid analysis also warns that the slices' supply
+pins are taken as joined to their nearest metal inside the block. The miss is
+the pending row ``power_ir``; the band's grid needs straps closer together,
+or the estimate a workload from the bench in place of the flat activity.

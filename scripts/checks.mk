@@ -48,8 +48,8 @@ TILE_NETLIST = $(call level_netlist,xbar_tile)
 .PHONY: checks scan_shift fourstate check_targets flat_timing budgets route_check xbar_slice.route_check \
   xbar_tile.route_check route_check.def xbar_slice.netlist xbar_tile.netlist \
   xbar_slice.scan_shift xbar_tile.scan_shift xbar_slice.fourstate xbar_tile.fourstate \
-  scan_shift.netlist fourstate.sources flat_timing.placed
-checks: scan_shift fourstate check_targets flat_timing route_check
+  scan_shift.netlist fourstate.sources flat_timing.placed power_ir xbar_slice.power xbar_tile.power_ir
+checks: scan_shift fourstate check_targets flat_timing route_check power_ir
 scan_shift: xbar_slice.scan_shift xbar_tile.scan_shift
 fourstate: xbar_tile.fourstate xbar_slice.fourstate
 
@@ -167,6 +167,29 @@ xbar_tile.route_check: FORCE
 	$(call route_env,$(BUILD)/xbar_tile/final.def,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,$(BUILD)/xbar_slice/views/xbar_slice.lef,$(ROUTE)/xbar_tile.rpt) \
 	  $(call layout_step,scripts/route_check.tcl,$(ROUTE)/xbar_tile.log) || { tail -25 $(ROUTE)/xbar_tile.log; exit 1; }
 	@tail -2 $(ROUTE)/xbar_tile.log
+
+# Power and static drop of the top on its final layout, standing in for the sign-off command's power
+# and IR checks, which stop at the top (runs/2026-12-26-top-whole-run.rst). The slice's power, at the
+# same activity, is each slice instance's. The top's drop is judged against its 2.0% of each rail.
+POWER := $(CHECKS)/power_ir
+POWER_ACTIVITY ?= 0.2
+power_env = ASAP7_DIR=$(ASAP7_DIR) POWER_LEVEL=$(1) POWER_DB=$(BUILD)/$(1)/finish.odb POWER_SPEF=$(BUILD)/$(1)/final.spef \
+  POWER_SDC=constraints/$(1)_func.sdc POWER_OUT=$(POWER) POWER_ACTIVITY=$(POWER_ACTIVITY)
+
+power_ir: xbar_tile.power_ir
+xbar_slice.power: FORCE
+	@mkdir -p $(POWER)
+	@rm -f $(POWER)/xbar_slice_mw.txt
+	$(call power_env,xbar_slice) $(call layout_step,scripts/power_ir.tcl,$(POWER)/xbar_slice.log) \
+	  || { grep -h '^POWER_IR' $(POWER)/xbar_slice.log; tail -5 $(POWER)/xbar_slice.log; exit 1; }
+	@grep -h '^power\|^POWER_IR' $(POWER)/xbar_slice.log
+
+xbar_tile.power_ir: xbar_slice.power
+	$(call power_env,xbar_tile) POWER_SLICE_LIB=$(BUILD)/xbar_slice/views/xbar_slice_typical.lib \
+	  POWER_SLICE_MW=$(POWER)/xbar_slice_mw.txt POWER_DROP_PCT=2.0 \
+	  $(call layout_step,scripts/power_ir.tcl,$(POWER)/xbar_tile.log) \
+	  || { grep -h '^power\|^drop\|^POWER_IR' $(POWER)/xbar_tile.log; exit 1; }
+	@grep -h '^power\|^drop\|^POWER_IR' $(POWER)/xbar_tile.log
 
 # any DEF by hand: make route_check.def DEF=FILE MACROS="NAMES" LEFS="FILES" OUT=DIR
 route_check.def: FORCE

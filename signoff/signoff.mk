@@ -37,6 +37,7 @@ signoff:
 	$(call signoff_step,flat_timing,,$(SUBMAKE) flat_timing)
 	$(call signoff_step,check_targets,,$(SUBMAKE) check_targets)
 	$(call signoff_step,route_check,,$(SUBMAKE) route_check)
+	$(call signoff_step,power_ir,,$(SUBMAKE) power_ir)
 	@echo "=== summary"; cat $(SIGNOFF_SUMMARY)
 	@failed=$$(awk '$$2 != "pass" { print $$1 }' $(SIGNOFF_SUMMARY)); \
 	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:" $$failed; exit 1; fi; \
