@@ -129,7 +129,17 @@ the levels' clock means lie within 13.4 ps of each other at SS. The worst
 paths are still port paths: ``egr_ready`` into the egress port registers and
 the reset line into ``u_slice3``. The spine is a flow option and not yet the
 flow: this session's sign-off runs are on the stock tree, and the spine's build
-has had no sign-off timing run and no budget run (``make check_targets``).
+has had no sign-off timing run.
+
+The targets that sign-off does not measure (``make check_targets`` on the
+spine's build): the clock spread between the levels is 14.2 ps in the views
+and 14.2 ps flat, both within 20 (the stock tree's views read 21.4 ps and
+failed). The partition budgets still miss in all four placed contexts, less
+than on the stock tree (up to -260.8 ps): in functional mode -189.4 ps at the
+foreign bus of ``u_slice0``, -153.9 and -228.1 ps at the reset input of
+``u_slice1`` and ``u_slice3``, -63.2 ps at the credits of ``u_slice2``; in
+shift mode hold misses of -85.5 ps (foreign bus, ``u_slice0``) down to
+-10.7 ps. IR is not measured there without a sign-off report.
 
 The band's tree spends skew on timing: on the spine build its registers
 arrive from 871.8 ps (tenth percentile) to 946.9 ps at SS and from 477.9 to
