@@ -141,6 +141,11 @@ foreign bus of ``u_slice0``, -153.9 and -228.1 ps at the reset input of
 shift mode hold misses of -85.5 ps (foreign bus, ``u_slice0``) down to
 -10.7 ps. IR is not measured there without a sign-off report.
 
+The spine's latency is now set by the slices: ``u_slice3``'s clock pin is two
+hops over slices south of the hub and is reached after 443 ps at SS, and the
+slice's own tree adds 447.9 ps, so that the band's tap carries 145 ps of
+stages to meet it. A lower latency needs a shorter tree inside the slice.
+
 The band's tree spends skew on timing: on the spine build its registers
 arrive from 871.8 ps (tenth percentile) to 946.9 ps at SS and from 477.9 to
 525.3 ps at FF, and the egress port registers among them from 861.2 to
