@@ -51,3 +51,17 @@ The mutant draw kills 26 of 30 and 18 of 20, the same survivors (1, 7, 12,
 13, 90 and 97) as at 8289d90 (``doc/design_review.rst``). DRC ran on 229
 of the die's 1,144 windows. No item that reported failed, and no row of
 ``signoff/pending`` for the slice was needed beyond the routing check's.
+
+The remaining groups in a run of their own
+------------------------------------------
+
+``signoff run signoff/xbar_slice.toml -j 4 --only ir,routing,clocks,sdc,constrained,exceptions``
+(``build/signoff/slice_rest``) started at 01:56 beside the top's whole run. It
+ran the timing sessions of both modes and began the shift mode's constraint
+audit at 03:25; the functional mode's audit would have followed it. At 05:32,
+before any group had reported, the machine's disk filled (the DRC windows of
+two top runs and the spine trial's builds) and every run of the session
+ended with it. The slice's audit-bound checks (clocks, sdc, constrained,
+exceptions), its VSS drop and its routing item are therefore still not
+reported by any run of this layout. With its two audits of about two hours
+each one after the other, a whole run of the slice takes over six hours.
