@@ -43,6 +43,14 @@ process had grown to 35.8 GB, beside the slice's run (11 GB) and a layout
 step of the spine trial (4.7 GB, killed first). The top's whole run needs
 the machine to itself.
 
+The rest of the top
+-------------------
+
+A run of the groups that had not reported
+(``--only routing,drc,lvs,power,ir,parasitics,slack,electrical,corners,clocks,sdc,constrained,exceptions,levels,goals``,
+``build/signoff/tile_rest``, -j 8 from 04:42) ended unreported at 05:32, when
+the machine's disk filled and every run ended. TILE_PHYS_PLACEHOLDER
+
 Power and IR drop cannot run at the top
 ---------------------------------------
 
