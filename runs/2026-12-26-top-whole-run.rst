@@ -49,7 +49,17 @@ The rest of the top
 A run of the groups that had not reported
 (``--only routing,drc,lvs,power,ir,parasitics,slack,electrical,corners,clocks,sdc,constrained,exceptions,levels,goals``,
 ``build/signoff/tile_rest``, -j 8 from 04:42) ended unreported at 05:32, when
-the machine's disk filled and every run ended. TILE_PHYS_PLACEHOLDER
+the machine's disk filled and every run ended. With the space freed, the
+physical and timing groups were started again with the machine to itself
+(``--only routing,drc,lvs,power,ir,parasitics,slack,electrical,corners``,
+``build/signoff/tile_phys``, -j 8, from 05:33). By 07:30 it had reported
+nothing: its own process spent most of the first hour on one core, and the
+DRC deck had judged 152 windows; the run ends with the session. The top's
+DRC, LVS, routing, drop and timing under a whole run therefore stay
+unreported for this layout; the sign-off timing run of the same layout
+(``tile_timing3``, ``2026-12-25-egress-port.rst``) and the project's
+stand-ins (``make route_check`` passes, ``make power_ir`` fails at 3.87%)
+are the figures that stand.
 
 Power and IR drop cannot run at the top
 ---------------------------------------
