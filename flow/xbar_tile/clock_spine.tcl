@@ -42,10 +42,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the kit's list bars the hold cells
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold waits for the extracted wires of the repair stage. Repaired here, on clock arrivals that
+# extraction moved by up to 85 ps, it left an HB4 of 108 ps at SS on egr_ready paths that hold
+# at FF no longer needed.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 

@@ -124,6 +124,22 @@ proc net_driver {net} {
   return NULL
 }
 
+# Synthesis put an inverter and a buffer between u_slice3's reset stage and its pin, since the
+# register port shares that reset, and the stage was left to the placer 215 um from the pin.
+proc back_through_inverters {inst} {
+  for {set step 0} {$step < 3 && ![is_register $inst]} {incr step} {
+    if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set source [net_driver [[$inst findITerm A] getNet]]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} {
+      break
+    }
+    set inst [$source getInst]
+  }
+  return $inst
+}
+
 # Registers on the nets of the slice's south-edge pins, directly or through one gate, since the
 # synchronous resets and the inverting scan flops put a gate between many of them and the pin.
 proc edge_registers {slice_inst} {
@@ -161,7 +177,7 @@ proc edge_registers {slice_inst} {
     } else {
       set driver [net_driver $net]
       if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-        set inst [$driver getInst]
+        set inst [back_through_inverters [$driver getInst]]
         if {[is_register $inst]} {
           lappend reached $inst
         } else {

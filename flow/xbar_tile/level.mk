@@ -11,7 +11,7 @@ TILE_SLICE_FILES := $(addprefix $(TILE_SLICE_VIEWS)/,xbar_slice.lef xbar_slice_s
 
 # The top's clock: 'stock' builds one tree from the clock port; 'spine' builds the plan's spine with a tap
 # for each region and balances the regions and the slices at SS and FF (clock_spine.tcl)
-TILE_CLOCK ?= stock
+TILE_CLOCK ?= spine
 TILE_CLOCK_SCRIPT := flow/xbar_tile/$(if $(filter spine,$(TILE_CLOCK)),clock_spine,clock).tcl
 TILE_CLOCK_FILES := $(if $(filter spine,$(TILE_CLOCK)),flow/xbar_tile/trunk.tcl \
   $(addprefix $(TILE_SLICE_VIEWS)/,xbar_slice_slow.clock xbar_slice_fast.clock))

@@ -15,8 +15,8 @@ move_named {{^u_regs\.} {^u_reg_port\.}} {430 20 520 130}
 set block [ord::get_db_block]
 stitch_top_chains [split_chain_heads $block scan_out 16] scan_out $sync_pattern
 
-# every tile port gets a buffer
-buffer_ports -inputs -outputs
+# Every tile port gets a buffer. The smallest buffer took 25 ps of the 360 ps ingress budget at SS.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_SL
 block_strips [east_strips $slice_pattern]
 global_placement -routability_driven -density 0.7
 

@@ -131,7 +131,7 @@ while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 |
   global_route -start_incremental -allow_congestion
 
   foreach net [unbuffered_inputs] {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_SL -buffer_name port_buffer -net_name port_net
   }
 
   # the test controls' slews with their case analysis lifted, and no other wire buffered

@@ -66,6 +66,20 @@ proc clock_region {y heads} {
   return $best
 }
 
+# The egress port registers, which egr_ready loads and which drive the egr_ ports, have a tap of their
+# own. Left in the band's tree they came 20 ps ahead of the reference register at SS and 48 ps behind
+# it at FF, since the band's tree is mostly wire there, and their egr_ready paths carried 135 ps of hold
+# cells at SS. With their own tap they are balanced like a region, at both corners.
+set ::egress_pattern {^g_stream\[\d+\]\.u_fifo\.(port_|skid_valid|beat_taken|packet_taken|occupancy)}
+
+# the region of a register: the egress port registers by name, the others by place
+proc register_region {inst heads} {
+  if {[regexp $::egress_pattern [string map {\\ {}} [$inst getName]]]} {
+    return egress
+  }
+  return [clock_region [um [lindex [$inst getLocation] 1]] $heads]
+}
+
 # mean late arrival at the registers of core_clk in each region, clock gates and macros left out
 proc region_arrivals {heads {property arrival_max_rise}} {
   set sums [dict create]
@@ -79,7 +93,7 @@ proc region_arrivals {heads {property arrival_max_rise}} {
       continue
     }
     set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    dict lappend sums [clock_region [um [lindex [$inst getLocation] 1]] $heads] $late
+    dict lappend sums [register_region $inst $heads] $late
   }
   set means [dict create]
   dict for {region times} $sums {
@@ -168,6 +182,9 @@ proc build_clock_spine {detached port_name} {
     dict set nets $region [trunk_buffer tap_$region BUFx12_ASAP7_75t_L [expr {$hub_x + 4.0}] $tap_y $driver]
     dict set taps $region [$block findInst clkbuf_trunk_tap_$region]
   }
+  dict set nets egress [trunk_buffer tap_egress BUFx12_ASAP7_75t_L [expr {$hub_x + 8.0}] \
+    [expr {[dict get $heads 3] - 6.0}] [dict get $drivers 3]]
+  dict set taps egress [$block findInst clkbuf_trunk_tap_egress]
 
   # every other load of the port's net moves to its region's tap
   set moved [dict create]
@@ -176,7 +193,7 @@ proc build_clock_spine {detached port_name} {
     if {[$iterm isOutputSignal] || [$inst getName] eq "clkbuf_trunk_root"} {
       continue
     }
-    set region [clock_region [um [lindex [$inst getLocation] 1]] $heads]
+    set region [register_region $inst $heads]
     $iterm disconnect
     $iterm connect [dict get $nets $region]
     dict incr moved $region
@@ -324,7 +341,7 @@ proc spine_from_block {} {
     dict set spine pins $index $iterm
     dict set spine drivers $index [$block findInst clkbuf_trunk_slice$index]
   }
-  foreach region {band channel0 channel1 channel2} {
+  foreach region {band egress channel0 channel1 channel2} {
     set tap [$block findInst clkbuf_trunk_tap_$region]
     if {$tap eq "NULL"} {
       error "trunk: no tap for $region"
