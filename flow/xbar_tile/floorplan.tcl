@@ -313,7 +313,10 @@ puts "band event stage: [line_up $band_stage $low [expr {$low + $stage_strip}]] 
 
 # Power grid: rails on M1 and M2, M5 and M6 straps where there are cells, M7 straps over the whole
 # tile that take the slices' M6 pins, and the supply mesh on M8 and M9 with its pins on M9.
-# V6 cuts need 78 nm and V8 cuts 114 nm of pitch to keep the deck's via spacing.
+# V6 cuts need 78 nm of pitch to keep the deck's via spacing. The mesh is dense because the chip's
+# bumps (50 um apart) must land on it wherever they fall: at a 20 um pitch, whole columns of bumps
+# missed the straps and the band's drop was 3.87% against the top's 2.0%. V8 cuts stand 0.342 um
+# apart, which gives up 0.1 points of drop for a seventh of the cuts.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -324,20 +327,29 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.0 -pitch 5.8 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.0 -pitch 5.8 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.342
 define_pdn_grid -name fifos -macro -cells [list $fifo_ram] -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
 define_pdn_grid -name slices -macro -cells [list $slice_block]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
-pdngen
+
+# The cells in the gaps between the FIFO SRAM pairs have one M5 strap a gap and sat up to 5 um
+# along their rails from it. Where the layout tool can feed the rails' ends beside the SRAMs, its
+# hook builds the grid.
+set grid_hook [expr {[info exists ::env(FLOW_HOOKS)] ? "$::env(FLOW_HOOKS)/xbar_tile_grid.tcl" : ""}]
+if {$grid_hook ne "" && [file exists $grid_hook]} {
+  source $grid_hook
+} else {
+  pdngen
+}
 
 # Pins. Those that meet a slice pin stand on the same track, so that the wire is straight:
 # ingress and credits of input r beside u_slice(r/2)'s pins of its row, the foreign bus and scan

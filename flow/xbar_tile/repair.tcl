@@ -93,9 +93,10 @@ if {[$block findInst clkbuf_trunk_tap_band] ne "NULL"} {
   set slice_late [slice_register_latency $::env(FLOW_SLICE_CLOCK)]
   set slice_early [slice_register_early $::env(FLOW_SLICE_CLOCK_FAST)]
   set sides [dict create]
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     lassign [spine_arrivals $spine $slice_late $slice_early 0] slow fast
-    if {[spine_spread $slow] <= 20.0 && [spine_spread $fast] <= 20.0} {
+    lassign [spine_aims $slow $fast] aim_slow aim_fast
+    if {[spine_spread $aim_slow] <= 15.0 && [spine_spread $aim_fast] <= 15.0} {
       break
     }
     set before [cell_states]
@@ -142,6 +143,125 @@ while {$rounds < 3 && ([worst_slack -min] < 0 || [control_slew_violations] > 0 |
 
   set violations [route_changes $before $rounds]
 }
+# The hold repair counts its cells' setup cost on wires it has not routed, and after routing some
+# egr_ready paths missed setup through hold cells that hold at FF did not need. Each hold cell on a
+# path that misses setup becomes a plain buffer, and goes back wherever hold then fails.
+set before [cell_states]
+global_route -start_incremental -allow_congestion
+set fast_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set trimmed [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[string match HB* [$master getName]] && ![dict exists $trimmed $inst]} {
+      dict set trimmed $inst $master
+      $inst swapMaster $fast_buffer
+    }
+  }
+}
+set restored 0
+for {set round 0} {$round < 3} {incr round} {
+  set back 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $trimmed $inst]} {
+        $inst swapMaster [dict get $trimmed $inst]
+        dict unset trimmed $inst
+        incr back
+      }
+    }
+  }
+  incr restored $back
+  if {$back == 0} {
+    break
+  }
+}
+puts "figure hold_cells_trimmed [dict size $trimmed]"
+set violations [route_changes $before trim]
+
+# The hold repair leaves a few stage-to-stage hops of the event and grant lines short at FF though
+# they have over 500 ps of setup slack (RSZ-0064). Each such endpoint gets a hold cell at its pin.
+set mended 0
+for {set round 0} {$round < 2} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$setup > 100} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  set before [cell_states]
+  global_route -start_incremental -allow_congestion
+  foreach pin $short {
+    # a hop over a slice keeps its net untouched (stages.tcl); the cell goes at its far end only
+    set net [sta::sta_to_db_net [$pin net]]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net
+    $net setDoNotTouch $held
+    incr mended
+  }
+  set violations [route_changes $before mend$round]
+}
+puts "figure hold_mended_endpoints $mended"
+
+# Cells on the paths that still miss setup take their SLVT twins, which have the same footprint and
+# need no new wire, and go back wherever hold then fails. Hold cells keep their flavour.
+set db [ord::get_db]
+set swapped [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [[$inst getMaster] getName]
+    if {[string match HB* $name] || [dict exists $swapped $inst] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> cell]} {
+      continue
+    }
+    set twin [$db findMaster ${cell}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      dict set swapped $inst [$inst getMaster]
+      $inst swapMaster $twin
+    }
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set back 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $swapped $inst]} {
+        $inst swapMaster [dict get $swapped $inst]
+        dict unset swapped $inst
+        incr back
+      }
+    }
+  }
+  if {$back == 0} {
+    break
+  }
+}
+puts "figure cells_to_slvt [dict size $swapped]"
 puts "figure repair_rounds $rounds"
 puts "figure test_control_slew_violations [control_slew_violations]"
 puts "figure unbuffered_inputs [llength [unbuffered_inputs]]"

@@ -70,6 +70,8 @@ proc clock_region {y heads} {
 # own. Left in the band's tree they came 20 ps ahead of the reference register at SS and 48 ps behind
 # it at FF, since the band's tree is mostly wire there, and their egr_ready paths carried 135 ps of hold
 # cells at SS. With their own tap they are balanced like a region, at both corners.
+set ::egress_fast_lead 13.0
+set ::slice_slow_lag 10.0
 set ::egress_pattern {^g_stream\[\d+\]\.u_fifo\.(port_|skid_valid|beat_taken|packet_taken|occupancy)}
 
 # the region of a register: the egress port registers by name, the others by place
@@ -370,6 +372,20 @@ proc spine_stage {name kind iterm side step} {
   }
 }
 
+# The arrivals as the balance aims them. The egress port registers aim a cell stage ahead of the
+# others at FF and level with them at SS, since egr_ready's paths have no room at SS for the hold
+# cells that a late capture at FF asks for. The slices aim 10 ps behind the top's registers at SS:
+# their ingress paths, whose setup the slices' own hold cells take up, are the ones short of it.
+proc spine_aims {slow fast} {
+  if {[dict exists $fast egress]} {
+    dict set fast egress [expr {[dict get $fast egress] + $::egress_fast_lead}]
+  }
+  foreach name [dict keys $slow slice*] {
+    dict set slow $name [expr {[dict get $slow $name] - $::slice_slow_lag}]
+  }
+  return [list $slow $fast]
+}
+
 # One round of the balance: each region or slice more than 15 ps early at SS or FF gets the mix of
 # cell stages and wire stages that fits both of its gaps best (cell: 30 ps at SS, 12.7 ps at FF; wire:
 # about 50 and 38). Returns the number of stages inserted; sides is the name of the caller's dict of
@@ -378,6 +394,8 @@ proc spine_pad_round {spine slow fast tag step sides_name} {
   upvar $sides_name sides
   set cell {30.0 12.7}
   set wire {50.0 38.0}
+
+  lassign [spine_aims $slow $fast] slow fast
   set target_slow [tcl::mathfunc::max {*}[dict values $slow]]
   set target_fast [tcl::mathfunc::max {*}[dict values $fast]]
   puts "trunk: $tag SS [join [lmap {n t} $slow {format "%s %.1f" $n $t}] {, }]"
