@@ -57,7 +57,9 @@ on the east edge at the channel below ``u_slice1``. The pin order of each edge
 is written by ``make xbar_tile.pins`` from the placed database.
 
 Signals are routed on M1 to M7 inside the tile. M8 and M9 carry only the power
-straps, and the supply pins are on M9.
+straps, 1.9 um wide with VDD and VSS alternating 2.9 um apart (a 5.8 um pitch
+for each rail), and the supply pins are on M9, so that a bump of 10 um
+lands on straps of its own rail wherever it stands.
 
 Clocks and resets
 -----------------

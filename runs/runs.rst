@@ -466,3 +466,59 @@ typical-only views are estimates.
      - -
      - 0
      - 26,122
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 1)
+     - finish, spine as default, egress tap
+     - -83.6
+     - -18,981
+     - -0.2
+     - -
+     - 0
+     - 25,884
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 2)
+     - finish, hold repaired on extracted wires only
+     - -2.3
+     - -18
+     - -13.7
+     - -
+     - 0
+     - 26,329
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 3)
+     - finish, dense supply mesh
+     - -51.9
+     - -20,404
+     - +0.2
+     - -
+     - 0
+     - 26,249
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 4)
+     - finish, egress aimed ahead at FF
+     - -24.3
+     - -3,337
+     - +3.2
+     - -
+     - 0
+     - 26,345
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 5)
+     - finish, slices aimed behind at SS, hold cells trimmed
+     - -22.4
+     - -426
+     - +1.7
+     - -
+     - 0
+     - 26,799
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 6, commit c507401)
+     - finish, SLVT twins on the last misses
+     - -7.1
+     - -105
+     - +1.8
+     - -
+     - 0
+     - 26,799
+   * - `2026-12-26-top-closure <2026-12-26-top-closure.rst>`_ (top, run 7, not kept)
+     - finish, other aims
+     - -14.7
+     - -68
+     - +1.8
+     - -
+     - 0
+     - 26,167
