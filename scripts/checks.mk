@@ -49,7 +49,8 @@ TILE_NETLIST = $(call level_netlist,xbar_tile)
   xbar_tile.route_check route_check.def xbar_slice.netlist xbar_tile.netlist \
   xbar_slice.scan_shift xbar_tile.scan_shift xbar_slice.fourstate xbar_tile.fourstate \
   scan_shift.netlist fourstate.sources flat_timing.placed power_ir xbar_slice.power xbar_tile.power_ir
-checks: scan_shift fourstate check_targets flat_timing route_check power_ir
+# flat timing ahead of the targets, which read its clock means
+checks: scan_shift fourstate flat_timing check_targets route_check power_ir
 scan_shift: xbar_slice.scan_shift xbar_tile.scan_shift
 fourstate: xbar_tile.fourstate xbar_slice.fourstate
 
