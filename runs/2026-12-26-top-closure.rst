@@ -190,7 +190,7 @@ levels (``make flat_timing``) and the targets that sign-off does not measure
    * - clock means at SS, flat (slices; top)
      - 865.3 to 880.4; 863.9 ps
    * - clock spread between the levels
-     - 14.2 ps flat (passes 20), 21.6 ps in the views (fails 20)
+     - 18.4 ps flat (shift, FF; passes 20), 21.6 ps in the views (fails 20)
    * - drop, project's stand-in (``make power_ir``)
      - 1.60% on VDD, 1.58% on VSS against 2.0% (710.8 mW)
    * - SLVT share of the top
@@ -199,6 +199,10 @@ levels (``make flat_timing``) and the targets that sign-off does not measure
      - pass (16 chains of each level; 50 and 16 checks)
    * - partition budgets in the four placed contexts
      - miss in all four (up to -177.1 ps, the foreign bus pair of u_slice0)
+
+``make checks`` ran the targets ahead of flat timing, so that its first
+reading of the flat clock spread came from the previous build's figures; the
+order is fixed, and the spread reads 18.4 ps.
 
 The aims trade against each other. Run 7 (egress 10 ps ahead at FF, slices
 5 ps behind at SS, from run 6's placement) finished at -14.7 ps, read
@@ -212,8 +216,13 @@ Three streams' schedulers (about 1,500 cells each) are placed in the channel
 under ``u_slice2``, 220 um north of the band, and a scheduler split between
 the two (``g_stream[4]``'s end counts in the band, its busy registers in the
 channel) gave run 3's worst path through 300 ps of wire. A region that kept
-every scheduler in the band failed detailed placement by 36,384 sites: the
-band cannot hold them all. The placement is as before.
+every scheduler in the band failed detailed placement by 36,384 sites. The
+band's lower rows, between the FIFO SRAMs, stand mostly empty in the
+placement picture, so the spill follows the schedulers' wires to the slices
+rather than a lack of room, and the detailed placer kept the region for the
+group's cells alone, which left the band's other cells no place. The
+placement is as before; a region over the whole band with all its cells is
+the next trial.
 
 Timing-driven global placement (``-timing_driven``) stopped the placement
 stage: the placer's timing mode took out a port buffer that the scan chains'
