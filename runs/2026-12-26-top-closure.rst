@@ -221,8 +221,10 @@ band's lower rows, between the FIFO SRAMs, stand mostly empty in the
 placement picture, so the spill follows the schedulers' wires to the slices
 rather than a lack of room, and the detailed placer kept the region for the
 group's cells alone, which left the band's other cells no place. The
-placement is as before; a region over the whole band with all its cells is
-the next trial.
+placement is as before. A region over the whole band that held every cell
+placed there and every scheduler (76,127 cells, four threads) put them all in
+the band, and read -3,277.9 ps of setup at SS after placement. It was
+stopped at the clock step, before its paths were read.
 
 Timing-driven global placement (``-timing_driven``) stopped the placement
 stage: the placer's timing mode took out a port buffer that the scan chains'
