@@ -190,11 +190,13 @@ puts "figure hold_cells_trimmed [dict size $trimmed]"
 set violations [route_changes $before trim]
 
 # The hold repair leaves a few stage-to-stage hops of the event and grant lines short at FF though
-# they have over 500 ps of setup slack (RSZ-0064). Each such endpoint gets a hold cell at its pin.
+# they have over 500 ps of setup slack (RSZ-0064). Each such endpoint, and each one within 5 ps of
+# it, gets a hold cell at its pin: the sign-off command's timing, one corner a session, read the
+# lines from u_slice2 3.1 ps short where this session read them met.
 set mended 0
 for {set round 0} {$round < 2} {incr round} {
   set short {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 500 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
     if {$setup > 100} {
