@@ -233,6 +233,31 @@ stitching expects (``the buffer of scan_out[0] is missing``).
 What was not run
 ----------------
 
+Sign-off timing of run 6
+------------------------
+
+``signoff run signoff/xbar_tile.toml --only slack,electrical`` on the layout
+of commit c507401 (four cores, beside the slice's whole run, 4,213 s)::
+
+    OPEN  electrical   7 of 13 items passed, 4208 s
+            fail slew/func/SS: 94 pins over; worst g_event[0].end_len_line[421]$_DFF_P_/D 0.5259 ns (at most 0.32)
+            fail slew/func/TT: 68 pins over; ...
+            fail slew/func/FF: 62 pins over; ...
+    OPEN  slack        33 of 36 items passed, 4213 s
+            fail setup/func/SS: -0.002449 ns (at least 0), egr_ready[15] to g_stream[15].u_fifo.port_beat[126]$_DFFE_PP_/D; 1 of 89432 endpoints miss
+            fail hold/func/FF: -0.003134 ns (at least 0), u_slice2/end_len[96] to g_event[2].end_len_line[96]$_DFF_P_/D; 8 of 89338 endpoints miss
+            fail hold/shift/FF: -0.003134 ns (at least 0), u_slice2/end_len[96] to g_event[2].end_len_line[96]$_DFF_P_/D; 8 of 89338 endpoints miss
+
+The stock tree's build read -115.8 ps of setup, -20.8 ps of hold and 116 slew
+misses at SS in the same check. One setup endpoint misses by 2.4 ps, and
+eight hold endpoints by up to 3.1 ps on the lines from ``u_slice2``, which the
+flow's own session, with both corners and its own extraction, read as met.
+The slew misses are on the event lines' hops over the slices, whose nets the
+flow keeps unbuffered with a driver sized for 230 um of wire. The repair
+stage now also gives a hold cell to each endpoint within 5 ps of a hold miss
+that has over 100 ps of setup slack (6 endpoints on this layout where there
+were 3); its sign-off timing has not been run again.
+
 The sign-off command's power and IR checks were run again on run 6's
 layout (``--only power,ir``, 1,648 s): both stop as before with
 ``power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power
