@@ -1,6 +1,6 @@
 include = "signoff/xbar_slice.limits.toml"
 design = "designs/xbar_slice.json"
-patience = 2
+patience = 4
 
 [files]
 synth = "build/xbar_slice/synth.v"
