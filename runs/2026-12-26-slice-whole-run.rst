@@ -65,3 +65,37 @@ ended with it. The slice's audit-bound checks (clocks, sdc, constrained,
 exceptions), its VSS drop and its routing item are therefore still not
 reported by any run of this layout. With its two audits of about two hours
 each one after the other, a whole run of the slice takes over six hours.
+
+Third whole run
+---------------
+
+``signoff run signoff/xbar_slice.toml -j 8 --record`` from 09:04, the layout
+of commit 8289d90 in its build folder, with the top's flow runs, a run of the
+top's sign-off timing and CI beside it on the same machine. It reported::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 110 s
+    PASS  design       14 of 14 items passed, 111 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  equiv, bench (15 of 15), coverage, crossings, rtl, gatesim (24 of 24), lvs
+    PASS  mutants      2 of 2 items passed, 2625 s
+    PASS  grid         7 of 7 items passed, 3384 s
+    PASS  drc          3 of 3 items passed, 3996 s
+    PASS  placement, power, parasitics, electrical (13 of 13)
+    PASS  slack        36 of 36 items passed, 6410 s
+    PASS  corners      11 of 11 items passed, 6410 s
+    ERROR sdc          0 of 1 items passed, 22136 s
+            error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions, clocks, constrained: the same time-out
+    PASS  macros       11 of 11 items passed, 22145 s
+    PASS  ir           2 of 2 items passed, 22572 s
+
+The shift mode's constraint audit ran from 11:00 to 13:00 and the
+functional mode's from 13:13 until the time-out stopped it at 15:13, with
+its facts written for about 14.3 of the shift audit's 14.4 MB. The four
+groups that wait for the audits (sdc, exceptions, clocks, constrained)
+therefore end in ERROR. The slice's configuration now sets a patience of 4
+(240 minutes a tool), in a commit of its own. The drop reads 0.91% on VDD and
+0.98% on VSS against 1.0% (the worst nodes of the check's voltage files), and
+IR passes on both rails for the first time in a whole run. The routing item
+was still running at landing.
