@@ -97,5 +97,12 @@ groups that wait for the audits (sdc, exceptions, clocks, constrained)
 therefore end in ERROR. The slice's configuration now sets a patience of 4
 (240 minutes a tool), in a commit of its own. The drop reads 0.91% on VDD and
 0.98% on VSS against 1.0% (the worst nodes of the check's voltage files), and
-IR passes on both rails for the first time in a whole run. The routing item
-was still running at landing.
+IR passes on both rails for the first time in a whole run. The routing
+check passed 6 of 6 at 15:35 ("nothing fails under the pending row
+xbar_slice:routing in signoff 1.6d"), so its 'tool:' row leaves the list. The
+run ended::
+
+    SIGNOFF FAIL xbar_slice (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``, which ``signoff run --record``
+writes.
