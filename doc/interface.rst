@@ -177,7 +177,10 @@ Credits
 
 Each input keeps one credit count per crosspoint, that is per destination
 stream. After a core reset every count is 0, and the tile then returns 32
-credits for every crosspoint over about 70 cycles. Each cycle in which
+credits for every crosspoint, over about 70 cycles when no beats are sent.
+With traffic on a column, the initial fill takes the write slots that the
+traffic leaves, and its last credit comes at most 250 cycles after
+``core_rst_n`` rises. Each cycle in which
 ``crd_ret[16*r+c]`` is 1 adds one credit to input r's count for stream c.
 
 Input r spends one credit of stream c on every fourth beat that it sends to
@@ -190,8 +193,8 @@ segment of its own.
 The tile returns a credit within 7 cycles of reading the last beat of a
 64-byte segment out of its buffer. An input that always sends while it holds
 a credit sustains one beat per cycle, whatever its packet lengths and
-destinations, as long as the streams it sends to are taken at one beat per
-cycle.
+destinations, as long as no other input sends to those streams and they are
+taken at one beat per cycle.
 
 Egress
 ------
@@ -204,13 +207,16 @@ beat (16 but on the last). ``err`` is 0.
 The beats of one packet leave in order. Packets from one input to one stream
 leave in the order in which they were sent. The order between packets of
 different inputs to one stream is free: the output scheduler serves the
-inputs that hold a complete packet in round-robin order. While a stream holds
+inputs that hold a complete packet in round-robin order, by ascending input
+number after the input last granted. While a stream holds
 a complete packet and ``egr_ready`` is 1, it offers a beat in every cycle,
 without a gap inside or between packets.
 
 With ``egr_ready`` held at 1, the first beat of a packet leaves at most 16
 cycles after the output scheduler grants it. A packet is granted at the
-earliest 8 cycles after its last beat enters the tile.
+earliest 8 cycles after its last beat enters the tile. On a ready stream with
+nothing ahead of it, the first beat of a packet leaves at most 34 cycles after
+its last beat enters the tile, and a stream holds a packet from then on.
 
 Foreign bus
 -----------
@@ -224,15 +230,18 @@ Register port
 An access is a four-phase handshake on ``reg_clk``:
 
 1. The requester sets ``csr_addr``, ``csr_we`` and, for a write,
-   ``csr_wdata``, and then raises ``csr_req``. It keeps them stable until
-   ``csr_ack`` is 1.
+   ``csr_wdata`` no later than the ``reg_clk`` cycle in which it raises
+   ``csr_req``. It keeps them stable until ``csr_ack`` is 1.
 2. The tile makes the access and raises ``csr_ack``. For a read,
    ``csr_rdata`` is valid while ``csr_ack`` is 1.
 3. The requester lowers ``csr_req``.
 4. The tile lowers ``csr_ack``. The next request may start in the next
    ``reg_clk`` cycle.
 
-An access takes about 6 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack``.
+An access takes about 6 ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` at
+the rated clocks, and at most 7 ``reg_clk`` cycles plus 22 ``core_clk`` cycles
+at any ratio, which allows each of the four synchroniser crossings one extra
+cycle of its receiving clock.
 Every address is acknowledged. An address that names no register reads 0 and
 ignores writes.
 
@@ -266,7 +275,9 @@ Registers
      - ``SLICE_PACKETS[s]``
      - read and write
      - 0
-     - packets completed in the buffers of inputs 2s and 2s+1, modulo 2^32
+     - packets completed in the buffers of inputs 2s and 2s+1, modulo 2^32.
+       A packet that ends in the last free segment of its crosspoint is
+       counted once a segment of that crosspoint is freed.
    * - 0x1001 + 0x100*s
      - ``SLICE_PARITY_ERRORS[s]``
      - read
@@ -286,10 +297,12 @@ may be raised in any cycle, in either order.
 A core reset alone clears every packet and credit. The reset is synchronised
 by two ``core_clk`` flops and reaches the units through two more, so from the
 eighth ``core_clk`` cycle after ``core_rst_n`` falls until the credits are
-returned again, ``egr_valid`` and ``crd_ret`` are 0 and ingress beats are
-ignored. Before that cycle, a packet that was leaving may go on and credits may
-still be returned. The
-inputs must set their credit counts to 0 while ``core_rst_n`` is low. A
+returned again, ``egr_valid`` and ``crd_ret`` are 0. Before that cycle, a
+packet that was leaving may go on and credits may still be returned. Ingress
+beats are ignored from the eighth ``core_clk`` cycle after ``core_rst_n``
+falls to the fourth after it rises, whatever their credits, and after that no
+beat is sent without its credit. The inputs must set their credit counts to 0
+while ``core_rst_n`` is low. A
 register request made during a core reset is not acknowledged until the reset
 has ended; then it completes normally. A request that was being acknowledged
 when the core reset began completes after the reset, and a write made then
@@ -302,7 +315,8 @@ A register reset alone clears the handshake. The reset is synchronised by two
 third rising edge after it rises. Before the third edge after the fall,
 ``csr_ack`` may still be 1 from an access that was being acknowledged. A
 request that was open when the reset began is dropped, and its write stays
-made if the core domain had already made it. Traffic is not affected.
+made if the core domain had already made it. The requester lowers
+``csr_req`` before ``reg_rst_n`` rises. Traffic is not affected.
 
 Scan
 ----
