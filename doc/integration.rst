@@ -9,9 +9,9 @@ budgets that the tile was closed to.
 Views
 -----
 
-``make`` builds every view from the repository. The hand-off set of each level
-is written under ``build/LEVEL/`` and is listed below. None of it is kept in
-the repository.
+Each level's views are listed below. ``make`` builds them from the repository
+under ``build/LEVEL/``, except the constraints, which are the repository's own
+files. None of the built views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -23,25 +23,28 @@ the repository.
      - ``final.gds``, ``final.def``
      - ``final.gds``, ``final.def``
    * - abstract
-     - ``views/xbar_tile.lef``
+     - not built yet
      - ``views/xbar_slice.lef``
    * - timing
-     - ``views/xbar_tile_{slow,typical,fast}.lib``
+     - not built yet
      - ``views/xbar_slice_{slow,typical,fast}.lib``
    * - netlist
      - ``final.v``
      - ``final.v``
    * - parasitics
-     - ``parasitics/{slow,fast}.spef``
-     - ``parasitics/{slow,fast}.spef``
+     - ``final.spef``
+     - ``final.spef``
    * - constraints
      - ``constraints/xbar_tile_func.sdc``, ``constraints/xbar_tile_shift.sdc``
      - ``constraints/xbar_slice_func.sdc``, ``constraints/xbar_slice_shift.sdc``
 
-Each Liberty view is written in a session of its own with one corner loaded,
-from the functional constraints without their driving cells. The slow view is
-SS, 0.63 V, 100 C and the fast view FF. The SRAM views of the kit are
-typical-only, so every timing figure that passes through an SRAM is an
+Each parasitics file is extracted once from the routed wires and serves both
+the slow and the fast corner.
+
+Each of the slice's Liberty views is written in a session of its own with one
+corner loaded, from the functional constraints without their driving cells.
+The slow view is SS, 0.63 V, 100 C and the fast view FF. The SRAM views of the
+kit are typical-only, so every timing figure that passes through an SRAM is an
 estimate.
 
 Pins and outline
@@ -53,8 +56,8 @@ beside the half of its slice that holds its row; egress and the foreign bus
 output on the south edge under their columns; the foreign bus input on the
 north edge at the same x as its output; the register port, ``scan_en``,
 ``test_mode``, the clocks and the resets on the east edge. ``core_clk`` enters
-on the east edge at the channel below ``u_slice1``. The pin order of each edge
-is written by ``make xbar_tile.pins`` from the placed database.
+on the east edge at the channel below ``u_slice1``. No pin order file is
+written yet. The pin positions are those of ``final.def``.
 
 Signals are routed on M1 to M7 inside the tile. M8 and M9 carry only the power
 straps, 1.9 um wide with VDD and VSS alternating 2.9 um apart (a 5.8 um pitch
@@ -64,9 +67,9 @@ lands on straps of its own rail wherever it stands.
 Clocks and resets
 -----------------
 
-``core_clk`` (900.9 ps) must arrive with the latency that the tile's Liberty
-view gives for the clock pin. Neighbouring tiles exchange no synchronous
-signals, so tile-to-tile skew matters only at the ingress, egress and
+``core_clk`` (900.9 ps) must arrive with the tile's own clock latency, which
+its Liberty view is to give once it is built. Neighbouring tiles exchange no
+synchronous signals, so tile-to-tile skew matters only at the ingress, egress and
 foreign-bus ports, whose budgets count from the mean clock arrival at the
 tile's own port registers. ``reg_clk`` is asynchronous. Both resets are
 asynchronous at the pins and synchronised inside the tile, and their minimum
