@@ -71,6 +71,7 @@
       "+test=full",
       "+test=latency",
       "+test=core_reset +seed=5",
+      "+test=core_reset_access",
       "+test=reg_reset",
       "+test=registers",
       "+test=cases"

@@ -1383,6 +1383,179 @@ module xbar_tile_tb;
     wait_drain(2000);
   endtask
 
+  // A register access met by a core reset. csr_ack can still rise at the first two rising edges of
+  // reg_clk after core_rst_n falls, since the register side sees the reset through a synchroniser.
+  localparam int CORE_FALL_ACK_EDGES = 2;
+  localparam int CORE_RESET_LONG_CYCLES = 60;
+  localparam real CORE_FALL_SWEEP_NS = 20.0;
+
+  int sweep_count[3] = '{0, 0, 0};
+
+  // An access with core_rst_n falling offset_ns after csr_req rises, and a read of SCRATCH in the next
+  // reg_clk cycle after it. Each csr_ack is classed 0 before the fall, 1 within the window and 2 after
+  // the reset.
+  task automatic core_fall_access(input logic write, input real offset_ns, input int length, input int step);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data[2];
+    logic [31:0] expected;
+    logic finished;
+    logic fallen;
+    logic risen;
+    logic ack_last;
+    real request_time;
+    real fall_time;
+    real rise_time;
+    real edge_time;
+    real ack_time[2];
+    real limit_ns;
+    int acks;
+    int edges;
+    int ack_edges[2];
+    int ack_class[2];
+    string label;
+
+    previous = 32'h0bef_0000 + 32'(step);
+    value = 32'h5a00_0000 + 32'(step);
+    label = $sformatf("%s with core_rst_n falling %0.3f ns after csr_req for %0d cycles", write ? "write" : "read",
+                      offset_ns, length);
+    csr_write(ADDR_SCRATCH, previous);
+    @(negedge reg_clk);
+    csr_setup(write, ADDR_SCRATCH, value);
+    finished = 1'b0;
+    fallen = 1'b0;
+    risen = 1'b0;
+    ack_last = 1'b0;
+    acks = 0;
+    edges = 0;
+    fall_time = 0.0;
+    rise_time = 0.0;
+    limit_ns = real'(ACK_TIMEOUT) * reg_period_ns + real'(length + ACK_TIMEOUT) * core_period_ns;
+    for (int n = 0; n < 2; n++) begin
+      data[n] = '0;
+      ack_time[n] = 0.0;
+      ack_edges[n] = 0;
+      ack_class[n] = -1;
+    end
+
+    fork
+      // requester, on the falling edge of reg_clk
+      begin
+        for (int n = 0; n < 2; n++) begin
+          if (n == 1) csr_setup(1'b0, ADDR_SCRATCH, '0);
+          @(negedge reg_clk);
+          csr_req = 1'b1;
+          request_time = $realtime;
+          while (csr_ack !== 1'b1 && $realtime - request_time < limit_ns) @(negedge reg_clk);
+          data[n] = csr_rdata;
+          csr_req = 1'b0;
+          request_time = $realtime;
+          while (csr_ack !== 1'b0 && $realtime - request_time < limit_ns) @(negedge reg_clk);
+        end
+        finished = 1'b1;
+      end
+
+      // core reset at its own offset
+      begin
+        @(posedge csr_req);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+        fallen = 1'b1;
+        repeat (length) @(posedge core_clk);
+        #(0.1);
+        core_rst_n = 1'b1;
+        rise_time = $realtime;
+        risen = 1'b1;
+      end
+
+      // rising edges of reg_clk since the fall, csr_ack sampled half a cycle after each
+      begin
+        while (!finished || !risen) begin
+          @(posedge reg_clk);
+          edge_time = $realtime;
+          if (fallen) edges++;
+          @(negedge reg_clk);
+          if (csr_ack === 1'b1 && !ack_last && acks < 2) begin
+            ack_time[acks] = edge_time;
+            ack_edges[acks] = fallen ? edges : 0;
+            acks++;
+          end
+          ack_last = csr_ack === 1'b1;
+        end
+      end
+    join
+
+    // An acknowledge within the window belongs to an access made before the reset, even where the
+    // reset has ended by then.
+    for (int n = 0; n < acks; n++) begin
+      if (ack_time[n] < fall_time) begin
+        ack_class[n] = 0;
+      end else if (ack_edges[n] <= CORE_FALL_ACK_EDGES) begin
+        ack_class[n] = 1;
+      end else if (ack_time[n] >= rise_time) begin
+        ack_class[n] = 2;
+      end else begin
+        fail($sformatf("%s: csr_ack %0d rose at rising edge %0d of reg_clk after the fall, %0.3f ns before the rise",
+                       label, n, ack_edges[n], rise_time - ack_time[n]));
+      end
+    end
+    if (acks < 2) fail($sformatf("%s: %0d of 2 accesses acknowledged within %0.1f ns each", label, acks, limit_ns));
+    if (ack_class[0] >= 0) sweep_count[ack_class[0]]++;
+
+    // read of the access itself, then the read in the next cycle
+    expected = ack_class[0] == 2 ? 32'h0 : previous;
+    if (!write && ack_class[0] >= 0 && data[0] !== expected)
+      fail($sformatf("%s: read returned %h, expected %h", label, data[0], expected));
+    if (ack_class[1] == 2)
+      expected = write && ack_class[0] == 2 ? value : 32'h0;
+    else
+      expected = write ? value : previous;
+    if (ack_class[1] >= 0 && data[1] !== expected)
+      fail($sformatf("%s: the next read returned %h, expected %h", label, data[1], expected));
+
+    // the reset clears SCRATCH unless the write completed after it
+    wait_settled();
+    expected = write && ack_class[0] == 2 ? value : 32'h0;
+    csr_read(ADDR_SCRATCH, data[0]);
+    if (data[0] !== expected)
+      fail($sformatf("%s: SCRATCH reads %h after the reset, expected %h", label, data[0], expected));
+  endtask
+
+  // every offset of the fall, at the minimum reset length and a longer one
+  task automatic run_core_reset_access();
+    real period;
+    real sweep_ns;
+    real step_ns;
+    int lengths[2];
+    int step;
+
+    // other clock ratios need a longer sweep to cover the access
+    if ($value$plusargs("reg_period_ns=%f", period)) reg_period_ns = period;
+    if (!$value$plusargs("sweep_ns=%f", sweep_ns)) sweep_ns = CORE_FALL_SWEEP_NS;
+    step_ns = (core_period_ns < 0.9009 ? core_period_ns : 0.9009) / 2.0;
+    watchdog_limit = cycle + 8000 * (int'(sweep_ns / step_ns) + 2);
+
+    // the minimum length covers two reg_clk cycles as well
+    lengths[0] = CORE_RESET_CYCLES;
+    while (real'(lengths[0]) * core_period_ns < 2.0 * reg_period_ns) lengths[0]++;
+    lengths[1] = CORE_RESET_LONG_CYCLES;
+    $display("core reset sweep, reg_clk %0.4f ns, offsets to %0.1f ns in steps of %0.4f ns, resets of %0d and %0d",
+             reg_period_ns, sweep_ns, step_ns, lengths[0], lengths[1]);
+
+    step = 0;
+    for (int n = 0; n < 2; n++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int k = 0; real'(k - 1) * step_ns < sweep_ns; k++) begin
+          real offset_ns;
+          offset_ns = real'(k) * step_ns < sweep_ns ? real'(k) * step_ns : sweep_ns;
+          core_fall_access(kind == 1, offset_ns, lengths[n], step);
+          step++;
+        end
+    $display("core reset sweep: %0d accesses, %0d acknowledged before the fall, %0d within the window, %0d after it",
+             step, sweep_count[0], sweep_count[1], sweep_count[2]);
+  endtask
+
   // register reset alone and with the core reset, in each cycle of a transfer
   task automatic run_reg_reset();
     logic [31:0] data;
@@ -1733,6 +1906,7 @@ module xbar_tile_tb;
       "full": run_full();
       "latency": run_latency();
       "core_reset": run_core_reset();
+      "core_reset_access": run_core_reset_access();
       "reg_reset": run_reg_reset();
       "registers": run_registers();
       "cases": run_cases();
