@@ -68,9 +68,10 @@ set_input_delay {*}$reg -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
 set_output_delay {*}$reg -max 1600 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$reg -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# core_rst_n is asynchronous and reaches only its two-stage synchroniser, so one core_clk period bounds it
+# core_rst_n is asynchronous and reaches only two-stage synchronisers, one on core_clk and one on reg_clk in the
+# register port, so one core_clk period bounds it
 set_max_delay 900 -ignore_clock_latency -from [get_ports core_rst_n]
-# the synchroniser takes the reset at any phase, so no hold check applies
+# the synchronisers take the reset at any phase, so no hold check applies
 set_false_path -hold -from [get_ports core_rst_n]
 
 # reg_rst_n is asynchronous and reaches only its two-stage synchroniser, so one core_clk period bounds it

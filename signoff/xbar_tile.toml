@@ -58,7 +58,7 @@ output_ns = [0.0, 0.400]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous at the pins and pass a two-stage synchroniser in their own clock"
+reason = "both resets are asynchronous at the pins and pass a two-stage synchroniser in their own clock, and core_rst_n also one in reg_clk, where the register port holds its acknowledge during a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -12,6 +12,7 @@ module xbar_reg_port (
   // access in the core domain
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic core_rst_pin_n,
   output logic access_valid,
   output logic access_we,
   output logic [15:0] access_addr,
@@ -39,12 +40,20 @@ module xbar_reg_port (
   logic acknowledge;
   logic acknowledge_reg;
   logic acknowledge_q;
+  logic acknowledge_taken;
+  logic core_rst_reg_n;
   logic request_we;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
   logic [31:0] core_rdata;
 
   // reg_clk side
+  // An acknowledge is taken only while the core reset pin is seen high. One raised just before a
+  // core reset is cleared by it, and the core side makes the access again after the reset because
+  // request stays high. The old acknowledge leaves acknowledge_reg long before the end of a reset
+  // of minimum length is seen, since both synchronisers sample on the same reg_clk edges.
+  assign acknowledge_taken = acknowledge_reg & core_rst_reg_n;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_state <= REG_IDLE;
@@ -59,7 +68,7 @@ module xbar_reg_port (
           end
         end
         REG_WAIT: begin
-          if (acknowledge_reg) begin
+          if (acknowledge_taken) begin
             reg_state <= REG_ACK;
             request <= 1'b0;
             acknowledge_q <= 1'b1;
@@ -84,7 +93,7 @@ module xbar_reg_port (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_state == REG_WAIT && acknowledge_reg) begin
+    if (reg_state == REG_WAIT && acknowledge_taken) begin
       csr_rdata <= core_rdata;
     end
   end
@@ -103,6 +112,14 @@ module xbar_reg_port (
     .rst_n(reg_rst_n),
     .async_in(acknowledge),
     .sync_out(acknowledge_reg)
+  );
+
+  // core reset pin seen on reg_clk
+  xbar_sync u_core_rst_reg_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .async_in(core_rst_pin_n),
+    .sync_out(core_rst_reg_n)
   );
 
   // core_clk side

@@ -435,6 +435,7 @@ module xbar_tile
     .csr_rdata(csr_rdata),
     .core_clk(core_clk),
     .core_rst_n(slice_rst_n[SLICES-1]),
+    .core_rst_pin_n(core_rst_n),
     .access_valid(access_valid),
     .access_we(access_we),
     .access_addr(access_addr),
