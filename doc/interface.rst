@@ -279,22 +279,31 @@ fall in the same cycle, the write takes effect and that count is lost.
 Resets
 ------
 
-``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and
-``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running. Both
-may be raised in any cycle, in either order.
+``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and at least
+two ``reg_clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles,
+with the clocks running. Both may be raised in any cycle, in either order.
 
 A core reset alone clears every packet and credit. The reset is synchronised
 by two ``core_clk`` flops and reaches the units through two more, so from the
 eighth ``core_clk`` cycle after ``core_rst_n`` falls until the credits are
 returned again, ``egr_valid`` and ``crd_ret`` are 0 and ingress beats are
 ignored. Before that cycle, a packet that was leaving may go on and credits may
-still be returned. The
-inputs must set their credit counts to 0 while ``core_rst_n`` is low. A
-register request made during a core reset is not acknowledged until the reset
-has ended; then it completes normally. A request that was being acknowledged
-when the core reset began completes after the reset, and a write made then
-takes effect once more. The registers of the core domain read their reset
-values afterwards.
+still be returned. The inputs must set their credit counts to 0 while
+``core_rst_n`` is low.
+
+The register port samples ``core_rst_n`` with two ``reg_clk`` flops of its own
+and takes no acknowledge from the core domain while it sees the reset. A
+register request that is open during a core reset, including one that the core
+domain has already made, is acknowledged only after the reset has ended. The
+core domain makes the access after the reset, again if it had made it before,
+so a write takes effect and a read returns the value after the reset. The
+registers of the core domain read their reset values afterwards.
+
+The exception is a ``csr_ack`` that rises at the first two rising edges of
+``reg_clk`` after ``core_rst_n`` falls, or at the third when the fall meets the
+setup window of the first. It acknowledges an access made before the reset,
+whose write the reset then clears and whose read data are from before the
+reset.
 
 A register reset alone clears the handshake. The reset is synchronised by two
 ``reg_clk`` flops, so ``csr_ack`` is 0 from the third rising edge of
