@@ -61,12 +61,11 @@ set_max_delay 900 -ignore_clock_latency -from [get_ports reg_rst_n]
 # the synchroniser takes the reset at any phase, so no hold check applies
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# the request and the address and data that it qualifies cross into core_clk. The core side uses the data no earlier than three core_clk edges after the request's first stage can take it, so two core_clk periods less setup and uncertainty bound every path.
-set_max_delay 1700 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# the request synchroniser takes the crossing at any phase, so no hold check applies
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-
-# the acknowledge and the read data that it qualifies cross back into reg_clk. The data are used two reg_clk cycles after the acknowledge's first stage samples it, and both have this bound.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# the acknowledge synchroniser takes the crossing at any phase, so no hold check applies
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The tester drives core_clk and reg_clk from one edge while the chains shift, so the two clocks are
+# related here and every scan link between them is timed. scan_en holds every flop on its scan
+# input, so the register port's crossings capture nothing in this mode, and hold is false at their
+# functional inputs alone.
+set request_inputs [get_pins -hierarchical {u_reg_port.u_request_sync.stage1*/D u_reg_port.access_*/D}]
+set acknowledge_inputs [get_pins -hierarchical {u_reg_port.u_acknowledge_sync.stage1*/D u_reg_port.csr_rdata*/D}]
+set_false_path -hold -from [get_clocks reg_clk] -to $request_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_inputs

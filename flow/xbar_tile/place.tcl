@@ -13,7 +13,11 @@ source [file dirname [info script]]/stages.tcl
 global_placement -skip_io -density 0.6
 move_named {{^u_regs\.} {^u_reg_port\.}} {430 20 520 130}
 set block [ord::get_db_block]
-stitch_top_chains [split_chain_heads $block scan_out 16] scan_out $sync_pattern
+set reg_domain [dict create]
+foreach cell [all_registers -clock reg_clk -cells] {
+  dict set reg_domain [[sta::sta_to_db_inst $cell] getName] 1
+}
+stitch_top_chains [split_chain_heads $block scan_out 16] scan_out $sync_pattern $reg_domain
 
 # Every tile port gets a buffer. The smallest buffer took 25 ps of the 360 ps ingress budget at SS.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_SL
@@ -35,7 +39,7 @@ foreach inst $stages {
 detailed_placement
 
 # every register now stands where it stays: the chains are stitched again by the final places
-restitch_top_chains {u_slice\d} scan_out 16 $sync_pattern
+restitch_top_chains {u_slice\d} scan_out 16 $sync_pattern $reg_domain
 
 # The top's long nets cross the slices on M5 to M7, and its other nets are short, so its wires are
 # estimated with M6's values. With the kit's mean of the lower layers, repair buffered each

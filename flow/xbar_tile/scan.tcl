@@ -37,9 +37,14 @@ proc split_chain_heads {block scan_out chains} {
 # Flops are sorted west to east into one strip a chain. Each chain runs north in the west half of
 # its strip and back south in the east half, in a serpentine of 5 um rows, since it starts at the
 # southern slice and ends at the south edge. A synchroniser's stages stay together, first stage first.
-proc stitch_top_chains {heads scan_out sync_pattern} {
+# The reg_clk flops close the chain of the strip nearest to them, so that the chains change clock
+# domain only once, from core_clk to reg_clk. In the shift mode both clocks come from one tester
+# edge and reg_clk's tree is the shorter, so that link meets hold, where a link from reg_clk to
+# core_clk would miss it by the difference of the two trees.
+proc stitch_top_chains {heads scan_out sync_pattern reg_domain} {
   set block [ord::get_db_block]
   set units {}
+  set tail_units {}
   set sync_units [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -48,6 +53,8 @@ proc stitch_top_chains {heads scan_out sync_pattern} {
     lassign [$inst getLocation] x y
     if {[regexp $sync_pattern [$inst getName] -> owner stage bit]} {
       dict lappend sync_units "$owner $bit" [list $stage $inst $x $y]
+    } elseif {[dict exists $reg_domain [$inst getName]]} {
+      lappend tail_units [list $x $y [list $inst]]
     } else {
       lappend units [list $x $y [list $inst]]
     }
@@ -55,12 +62,32 @@ proc stitch_top_chains {heads scan_out sync_pattern} {
   dict for {key stages} $sync_units {
     set stages [lsort -index 0 $stages]
     lassign [lindex $stages 0] stage first x y
-    lappend units [list $x $y [lmap entry $stages {lindex $entry 1}]]
+    set unit [list $x $y [lmap entry $stages {lindex $entry 1}]]
+    if {[dict exists $reg_domain [$first getName]]} {
+      lappend tail_units $unit
+    } else {
+      lappend units $unit
+    }
   }
+  if {[llength $tail_units] == 0} {
+    error "no reg_clk flop found for the chains"
+  }
+  set tail_x 0
+  foreach unit $tail_units {
+    incr tail_x [lindex $unit 0]
+  }
+  set tail_x [expr {$tail_x / [llength $tail_units]}]
 
   set units [lsort -integer -index 0 $units]
   set count [llength $units]
   set chains [llength $heads]
+  set tail_chain [expr {$chains - 1}]
+  for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    if {$tail_x < [lindex $units [expr {($chain + 1) * $count / $chains}] 0]} {
+      set tail_chain $chain
+      break
+    }
+  }
   set band [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $units [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
@@ -74,6 +101,11 @@ proc stitch_top_chains {heads scan_out sync_pattern} {
         lappend rows [list $row [expr {$row % 2 ? -$x : $x}] $unit]
       }
       lappend ordered {*}[lsort -integer -index 0 [lsort -integer -index 1 $rows]]
+    }
+    if {$chain == $tail_chain} {
+      foreach unit [lsort -integer -index 1 [lsort -integer -index 0 $tail_units]] {
+        lappend ordered [list 0 0 $unit]
+      }
     }
 
     set previous [lindex $heads $chain]
@@ -90,14 +122,14 @@ proc stitch_top_chains {heads scan_out sync_pattern} {
       [$port_buffer findITerm A] connect $previous
     }
   }
-  puts "scan: $count units in $chains chains after the slices"
+  puts "scan: $count units in $chains chains after the slices, [llength $tail_units] reg_clk units closing chain $tail_chain"
 }
 
 # Once every register has its final place, the top's chains are cut and stitched again in the same
 # way, so that no link runs from a register's first place to where a later step moved it: the
 # stages placed midway took their chain links along the channels with them, and the repairs then
 # buffered those links along the channel above u_slice3.
-proc restitch_top_chains {slice_inst_pattern scan_out chains sync_pattern} {
+proc restitch_top_chains {slice_inst_pattern scan_out chains sync_pattern reg_domain} {
   set block [ord::get_db_block]
   set cut 0
   foreach inst [$block getInsts] {
@@ -136,5 +168,5 @@ proc restitch_top_chains {slice_inst_pattern scan_out chains sync_pattern} {
     }
   }
   puts "scan: $cut links cut, $removed idle scan outputs removed"
-  stitch_top_chains $heads $scan_out $sync_pattern
+  stitch_top_chains $heads $scan_out $sync_pattern $reg_domain
 }
