@@ -37,8 +37,8 @@ proc split_chain_heads {block scan_out chains} {
 # Flops are sorted west to east into one strip a chain. Each chain runs north in the west half of
 # its strip and back south in the east half, in a serpentine of 5 um rows, since it starts at the
 # southern slice and ends at the south edge. A synchroniser's stages stay together, first stage first.
-# The reg_clk flops close the chain of the strip nearest to them, so that the chains change clock
-# domain only once, from core_clk to reg_clk. In the shift mode both clocks come from one tester
+# The reg_clk flops close the last chain, whose strip is the eastern one beside the register block,
+# so that the chains change clock domain only once, from core_clk to reg_clk. In the shift mode both clocks come from one tester
 # edge and reg_clk's tree is the shorter, so that link meets hold, where a link from reg_clk to
 # core_clk would miss it by the difference of the two trees.
 proc stitch_top_chains {heads scan_out sync_pattern reg_domain} {
@@ -72,22 +72,11 @@ proc stitch_top_chains {heads scan_out sync_pattern reg_domain} {
   if {[llength $tail_units] == 0} {
     error "no reg_clk flop found for the chains"
   }
-  set tail_x 0
-  foreach unit $tail_units {
-    incr tail_x [lindex $unit 0]
-  }
-  set tail_x [expr {$tail_x / [llength $tail_units]}]
 
   set units [lsort -integer -index 0 $units]
   set count [llength $units]
   set chains [llength $heads]
   set tail_chain [expr {$chains - 1}]
-  for {set chain 0} {$chain < $chains - 1} {incr chain} {
-    if {$tail_x < [lindex $units [expr {($chain + 1) * $count / $chains}] 0]} {
-      set tail_chain $chain
-      break
-    }
-  }
   set band [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $units [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
