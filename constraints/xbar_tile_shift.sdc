@@ -39,7 +39,8 @@ set reg [at_mean_arrival reg_clk]
 
 # every port but the register port and the resets
 set ports_in [get_ports {ing_* egr_ready* fbus_in* scan_in*}]
-set ports_out [get_ports {crd_* egr_data* egr_ctrl* egr_valid* fbus_out* scan_out*}]
+set ports_out [get_ports {crd_* egr_data* egr_ctrl* egr_valid* fbus_out*}]
+set ports_out [concat $ports_out [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]]
 set_input_delay {*}$core -max 2000 $ports_in
 set_input_delay {*}$core -min 0 $ports_in
 set_output_delay {*}$core -max 2000 $ports_out
@@ -50,6 +51,10 @@ set_input_delay {*}$reg -max 2000 [get_ports {csr_req csr_we csr_addr* csr_wdata
 set_input_delay {*}$reg -min 0 [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
 set_output_delay {*}$reg -max 2000 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$reg -min 0 [get_ports {csr_ack csr_rdata*}]
+
+# the last chain ends on the register port's flops, which reg_clk shifts
+set_output_delay {*}$reg -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[15]}]
 
 # core_rst_n is asynchronous and reaches only two-stage synchronisers, one on core_clk and one on reg_clk in the
 # register port, so the functional mode's core_clk period bounds it
