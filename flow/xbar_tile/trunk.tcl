@@ -448,11 +448,18 @@ proc spine_pad_round {spine slow fast tag step sides_name} {
 }
 
 # Balances the regions and the slices at both corners on wires estimated from the placement, in up
-# to the given number of rounds, and fails if they end more than 30 ps apart at either corner
+# to the given number of rounds, and fails if they end more than 30 ps apart at either corner. It
+# stops once the aimed arrivals lie within 25 ps at both corners, since a cell stage (30 ps at SS,
+# 12.7 at FF) then overshoots at one corner what it closes at the other.
 proc balance_clock_regions {spine slice_late slice_early step rounds} {
   set sides [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     lassign [spine_arrivals $spine $slice_late $slice_early] slow fast
+    lassign [spine_aims $slow $fast] aimed_slow aimed_fast
+    if {$round > 0 && [spine_spread $aimed_slow] <= 25.0 && [spine_spread $aimed_fast] <= 25.0} {
+      puts [format "trunk: %d spread SS %.1f FF %.1f, settled" $round [spine_spread $aimed_slow] [spine_spread $aimed_fast]]
+      break
+    }
     if {[spine_pad_round $spine $slow $fast $round $step sides] == 0} {
       break
     }
