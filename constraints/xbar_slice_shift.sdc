@@ -23,6 +23,10 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The foreign bus passes the slice without a register and drives the next slice's input pin across
+# a channel. At 5 fF some bits kept one buffer in mid-slice, and the top read their slew at the next
+# slice's pin up to 459 ps.
+set_load 15 [get_ports fbus_out*]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
