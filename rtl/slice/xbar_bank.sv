@@ -70,6 +70,7 @@ module xbar_bank
 
   logic seq_any;
   logic seq_row;
+  logic refill_urgent;
   logic [1:0] refill_inflight;
   logic [1:0] refill_need;
   logic [1:0] refill_empty;
@@ -111,11 +112,11 @@ module xbar_bank
     .rdata(ram_rdata)
   );
 
-  // read port: sequencer reads, then prefetch refills
-  assign seq_any = |dr_req;
+  // read port: refills into an empty prefetch, sequencer reads, then other refills
   assign seq_row = dr_req[1] & (~dr_req[0] | read_turn);
-  assign dr_gnt[0] = dr_req[0] & ~seq_row;
-  assign dr_gnt[1] = seq_row;
+  assign seq_any = (|dr_req) & ~refill_urgent;
+  assign dr_gnt[0] = seq_any & dr_req[0] & ~seq_row;
+  assign dr_gnt[1] = seq_any & seq_row;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -124,6 +125,11 @@ module xbar_bank
       refill_empty[x] = ~pf_entry_valid[x][0] & ~refill_inflight[x];
     end
   end
+
+  // An input may send a position-0 beat in the cycle after its credit reaches the west edge, which puts it at
+  // the writer seven cycles after the push. Only a refill into an empty prefetch is that close to its deadline,
+  // so it goes ahead of the sequencer, and the other row's empty prefetch delays it by at most one cycle.
+  assign refill_urgent = |(refill_need & refill_empty);
 
   // an empty prefetch goes first, otherwise the rows take turns
   always_comb begin
@@ -364,9 +370,21 @@ module xbar_bank
   end
 
 `ifndef SYNTHESIS
+  logic [1:0] refill_waited;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_waited <= '0;
+    end else begin
+      refill_waited <= refill_need & refill_empty & ~refill_issue;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int x = 0; x < 2; x++) begin
+        assert (!(refill_waited[x] && refill_need[x] && refill_empty[x] && !refill_issue[x]))
+          else $error("row %0d: empty prefetch waited two cycles for its refill", x);
         assert (!(pf_pop[x] && !pf_entry_valid[x][0]))
           else $error("row %0d: prefetch popped while empty", x);
         assert (!(refill_done[x] && !pf_pop[x] && pf_entry_valid[x][1]))
