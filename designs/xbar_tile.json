@@ -69,6 +69,7 @@
       "+test=backlog",
       "+test=long_offset",
       "+test=full",
+      "+test=prompt_credit +seed=2",
       "+test=latency",
       "+test=core_reset +seed=5",
       "+test=reg_reset",

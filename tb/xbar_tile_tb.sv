@@ -1209,6 +1209,25 @@ module xbar_tile_tb;
     csr_expect(ADDR_SLICE_PACKETS, 32'(packets_sent[0] + packets_sent[1]));
   endtask
 
+  // Input 2 runs out of credits for stream 4 and then sends each position-0 beat in the cycle after the crd_ret
+  // pulse that allows it. Each time input 3's packets have left, it sends two that fill three segments, so that
+  // their descriptor reads and refill meet input 2's refills on the bank's read port at random offsets.
+  task automatic run_prompt_credit();
+    ready_mode[4] = READY_DROPS;
+    for (int n = 0; n < 60; n++) queue_packet(2, 4, random_range(300, 800), 0);
+    for (int n = 0; n < 60; n++) begin
+      int first;
+      while (expected[3][4].size() > 0 || busy[3] || tx_queue[3].size() > 0) wait_cycles(1);
+      wait_cycles(random_range(0, 7));
+      first = random_range(5, 7);
+      queue_packet(3, 4, ragged_bytes(first), 0);
+      queue_packet(3, 4, ragged_bytes(12 - first), 0);
+    end
+    while (!inputs_idle()) wait_cycles(50);
+    ready_mode[4] = READY_HIGH;
+    wait_drain(2000);
+  endtask
+
   // single packets into idle streams from every slice
   task automatic run_latency();
     int lengths[3] = '{64, 65, 1536};
@@ -1731,6 +1750,7 @@ module xbar_tile_tb;
       "backlog": run_backlog();
       "long_offset": run_long_offset();
       "full": run_full();
+      "prompt_credit": run_prompt_credit();
       "latency": run_latency();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
