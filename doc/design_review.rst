@@ -148,6 +148,38 @@ Further cases
        ``BACKLOG_MAX`` beats, which bounds the first beat at
        ``max(E, BACKLOG_MAX + 1)`` cycles.
      - test=backlog, test=latency
+   * - C6
+     - Both rows of a slice send to one column while it is read, and an input
+       sends its position-0 beat in the cycle after each credit pulse. The
+       refill of the freed segment waits behind two descriptor reads and the
+       other row's refill, and the beat reaches the writer seven cycles after
+       the push with the prefetch still empty: a later packet leaves with
+       other data.
+     - serious
+     - A refill into an empty prefetch goes ahead of the sequencer's
+       descriptor reads, so it is read within two cycles of the push.
+     - test=prompt_credit, bank model
+   * - C7
+     - The core reset falls while the register port's acknowledge is on its
+       way back. The reg_clk side takes the acknowledge during the reset, the
+       reset clears the register just written, and SCRATCH reads 0.
+     - serious
+     - The register port sees ``core_rst_n`` through a synchroniser of its
+       own and takes no acknowledge while the core domain is in reset, so the
+       access is made again after the reset.
+     - test=core_reset_access
+   * - C8
+     - While the chains shift, a chain links a ``reg_clk`` flop to a
+       ``core_clk`` flop. The core clock reaches the top's registers about
+       0.5 ns after its pin at FF and ``reg_clk`` much earlier, so the link
+       misses hold, and the shift mode's false paths between the clocks hid
+       it.
+     - serious
+     - The ``reg_clk`` flops close the last chain, so the only change of
+       domain is from ``core_clk`` to ``reg_clk``. The shift mode times both
+       clocks as one tester edge, with false paths left only at the register
+       port's crossing inputs.
+     - ``make flat_timing`` (shift mode at FF)
 
 Architecture changes
 --------------------
