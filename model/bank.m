@@ -9,7 +9,7 @@ const
   GRANT_LEAD: 3;
   CPL_TO_GRANT: 4;
   GRANT_SLACK: 0;
-  CREDIT_DELAY: 3;
+  CREDIT_DELAY: 5; -- credit register, three transport stages and the input's port register
   STUCK_LIMIT: 16;
 
 type
@@ -101,6 +101,10 @@ var
   prefetch_count: array [row_t] of 0..2;
   fifo: array [row_t] of array [seg_t] of seg_t;
   fifo_count: array [row_t] of 0..SEGS;
+  pushed: array [row_t] of boolean;
+  pushed_seg: array [row_t] of seg_t;
+  refill: array [row_t] of boolean;
+  refill_seg: array [row_t] of seg_t;
 
   -- bank requests
   desc_write: array [row_t] of request_t;
@@ -110,6 +114,7 @@ var
   read_seg: array [row_t] of seg_t;
   read_pending: array [row_t] of boolean;
   read_turn: row_t;
+  refill_turn: row_t;
   write_turn: row_t;
 
   -- read sequencer
@@ -145,6 +150,16 @@ end;
 function tag_pos(t: tag_t): pos_t;
 begin
   return t % 4;
+end;
+
+function refill_need(x: row_t): boolean;
+begin
+  return fifo_count[x] > 0 & prefetch_count[x] + (refill[x] ? 1 : 0) < 2;
+end;
+
+function refill_empty(x: row_t): boolean;
+begin
+  return prefetch_count[x] = 0 & !refill[x];
 end;
 
 function count_owned(x: row_t; o: owner_t): 0..SEGS;
@@ -264,6 +279,7 @@ startstate
 begin
   phase := 0;
   read_turn := 0;
+  refill_turn := 0;
   write_turn := 0;
   undefine carry;
   undefine lead;
@@ -298,6 +314,10 @@ begin
     undefine fifo[x];
     fifo[x][0] := 2;
     fifo_count[x] := 1;
+    pushed[x] := false;
+    undefine pushed_seg[x];
+    refill[x] := false;
+    undefine refill_seg[x];
     undefine desc_write[x];
     desc_write_pending[x] := false;
     undefine push_seg[x];
@@ -330,6 +350,8 @@ var
   action: array [row_t] of 0..2;
   read_grant: 0..ROWS;
   pop_grant: 0..ROWS;
+  pop_row: row_t;
+  urgent: boolean;
   write_grant: 0..ROWS;
   push_grant: 0..ROWS;
   read_result: desc_t;
@@ -354,20 +376,29 @@ begin
   progress := false;
   grantable := grant_ok(0) | grant_ok(1);
 
-  -- descriptor reads first, alternating rows, then prefetch refills with an empty prefetch first
+  -- refill row: the only row that needs one, else an empty prefetch, else by turn
+  if refill_need(0) & !refill_need(1) then
+    pop_row := 0;
+  elsif refill_need(1) & !refill_need(0) then
+    pop_row := 1;
+  elsif refill_empty(0) != refill_empty(1) then
+    pop_row := refill_empty(1) ? 1 : 0;
+  else
+    pop_row := refill_turn;
+  end;
+  urgent := refill_need(0) & refill_empty(0) | refill_need(1) & refill_empty(1);
+
+  -- refills into an empty prefetch, descriptor reads alternating rows, then other refills
   read_grant := 0;
   pop_grant := 0;
-  if read_pending[read_turn] then
+  if urgent then
+    pop_grant := pop_row + 1;
+  elsif read_pending[read_turn] then
     read_grant := read_turn + 1;
   elsif read_pending[1 - read_turn] then
     read_grant := 2 - read_turn;
-  else
-    for y: row_t do
-      if pop_grant = 0 & prefetch_count[y] = 0 & fifo_count[y] > 0 then pop_grant := y + 1; end;
-    end;
-    for y: row_t do
-      if pop_grant = 0 & prefetch_count[y] < 2 & fifo_count[y] > 0 then pop_grant := y + 1; end;
-    end;
+  elsif refill_need(0) | refill_need(1) then
+    pop_grant := pop_row + 1;
   end;
 
   -- descriptor writes first, alternating rows, then free pushes
@@ -395,6 +426,7 @@ begin
   end;
   if pop_grant > 0 then
     x := pop_grant - 1;
+    refill_turn := 1 - x;
     pop_result := fifo[x][0];
     if owner[x][pop_result] != FREE then error "popped segment is not free"; end;
     for i: 0..SEGS-2 do
@@ -407,6 +439,16 @@ begin
     undefine fifo[x][SEGS - 1];
     fifo_count[x] := fifo_count[x] - 1;
     progress := true;
+  end;
+
+  -- the free FIFO slot written in the cycle after its push can be popped in the cycle after that
+  for y: row_t do
+    if pushed[y] then
+      fifo[y][fifo_count[y]] := pushed_seg[y];
+      fifo_count[y] := fifo_count[y] + 1;
+      pushed[y] := false;
+      undefine pushed_seg[y];
+    end;
   end;
 
   -- completion one cycle after the end descriptor write
@@ -450,8 +492,8 @@ begin
     x := push_grant - 1;
     s := push_seg[x];
     if owner[x][s] != FREEING then error "pushed segment is not being freed"; end;
-    fifo[x][fifo_count[x]] := s;
-    fifo_count[x] := fifo_count[x] + 1;
+    pushed[x] := true;
+    pushed_seg[x] := s;
     owner[x][s] := FREE;
     undefine mem[x][s];
     undefine desc[x][s];
@@ -573,11 +615,19 @@ begin
     end;
   end;
 
-  -- prefetch refill lands after the allocation above
+  -- a refill read in the cycle before lands after the allocation above
+  for y: row_t do
+    if refill[y] then
+      prefetch[y][prefetch_count[y]] := refill_seg[y];
+      prefetch_count[y] := prefetch_count[y] + 1;
+      refill[y] := false;
+      undefine refill_seg[y];
+    end;
+  end;
   if pop_grant > 0 then
     x := pop_grant - 1;
-    prefetch[x][prefetch_count[x]] := pop_result;
-    prefetch_count[x] := prefetch_count[x] + 1;
+    refill[x] := true;
+    refill_seg[x] := pop_result;
     owner[x][pop_result] := PREFETCH;
   end;
 
@@ -687,9 +737,10 @@ begin
     end;
   end;
 
-  -- descriptor read requests, current segment first, then the next one read ahead
+  -- descriptor read requests, current segment first, then the next one read ahead, none in the
+  -- cycle after a grant while the read data is on its way
   for y: row_t do
-    if !read_pending[y] then
+    if !read_pending[y] & read_grant != y + 1 then
       if !desc_current_ok[y] & complete_beats[y] > 0 then
         read_seg[y] := read_seg_ptr[y];
         read_pending[y] := true;
@@ -811,13 +862,15 @@ invariant "credits match free and prefetched segments"
   forall x: row_t do
     credits[x]
       + (credit_pipe[x][1] ? 1 : 0) + (credit_pipe[x][2] ? 1 : 0) + (credit_pipe[x][3] ? 1 : 0)
+      + (credit_pipe[x][4] ? 1 : 0) + (credit_pipe[x][5] ? 1 : 0)
       + ((!isundefined(trunk[x][0].pos) & trunk[x][0].pos = 0) ? 1 : 0)
     = count_owned(x, FREE) + count_owned(x, PREFETCH)
   end;
 
 invariant "free FIFO and prefetch hold exactly their segments"
   forall x: row_t do
-    fifo_count[x] = count_owned(x, FREE) & prefetch_count[x] = count_owned(x, PREFETCH)
+    fifo_count[x] + (pushed[x] ? 1 : 0) = count_owned(x, FREE)
+    & prefetch_count[x] + (refill[x] ? 1 : 0) = count_owned(x, PREFETCH)
   end;
 
 invariant "writer owns at most its current segment"
