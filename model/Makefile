@@ -5,12 +5,12 @@ MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 
-MODELS := messages bank
+MODELS := messages bank read_port
 
 .PHONY: model $(addprefix model-,$(MODELS))
 .SECONDARY:
 
-# the two verifiers run one after the other so that each keeps its threads
+# the verifiers run one after the other so that each keeps its threads
 .NOTPARALLEL:
 
 model: $(addprefix model-,$(MODELS))
