@@ -193,8 +193,18 @@ Descriptor bank scheduler
 Every cycle the bank makes at most one read and one write. The read port serves
 in this order:
 
-1. the read sequencer's descriptor reads (rows A and B alternating when both ask),
-2. free-FIFO pops that refill a writer's prefetch, an empty prefetch first.
+1. free-FIFO pops that refill an empty prefetch (rows A and B alternating when
+   both are empty),
+2. the read sequencer's descriptor reads (rows A and B alternating when both ask),
+3. other free-FIFO pops that refill a prefetch (rows A and B alternating).
+
+An input may send a position-0 beat in the cycle after the credit reaches the
+west edge, and that beat reaches the writer 7 cycles after the push that
+returned the credit. The pushed segment can be popped from the second cycle
+after the push, and its pop must be made by the fifth. A prefetch that still
+holds a segment needs its next one no sooner than 2 cycles after its head is
+taken, because a writer takes at most one segment in 4 cycles, so only an empty
+prefetch is urgent.
 
 The write port serves in this order:
 
@@ -212,7 +222,9 @@ full rate, the bank makes 0.75 reads and 0.75 writes per cycle, independent of
 packet length because of the packing. A writer can ask twice within two cycles
 (a segment closes and a packet ends at position 0 of the next), so each writer
 queues up to two descriptor writes. A descriptor write waits at most 4 cycles,
-a descriptor read at most 1, and a freed segment's push at most 2.
+a descriptor read at most 3 (for the other row's read and two pops into empty
+prefetches), a pop into an empty prefetch at most 1, and a freed segment's push
+at most 2.
 
 After reset the bank pushes segments 0 to 31 into each crosspoint's free FIFO,
 alternating between rows A and B, which takes 64 cycles. Every push, initial or
@@ -393,7 +405,7 @@ first beat, 7 for the credit).
 Protocol models
 ---------------
 
-Two Murphi models check the protocol, and ``make model`` runs them with rumur.
+Three Murphi models check the protocol, and ``make model`` runs them with rumur.
 Each run must end within five minutes, so the models are cut down as stated
 below.
 
@@ -427,7 +439,10 @@ The bank model covers one column of one slice, cycle by cycle: both rows'
 trunk slots and first-half registers, the data SRAMs with even writes, odd
 reads and held outputs, the descriptor bank with its free FIFO slots,
 descriptors and port priorities, the two-entry prefetches, and the
-sequencer's pointers, descriptors, carry and complete-beat counts. It checks
+sequencer's pointers, descriptors, carry and complete-beat counts. A push's
+credit reaches the input in time for a beat that meets the writer 7 cycles
+after the push, and a pushed segment can be popped 2 cycles after the push and
+taken 2 cycles after its pop, as in the RTL. It checks
 that every beat inserted is the beat written, with the end that its
 descriptor gives, that every link is right, that every descriptor is written
 once and before it is read, that a position-0 beat always finds a prefetched
@@ -443,6 +458,22 @@ and the reserved parity and error bits. Each crosspoint has three segments.
 Row A sends packets of 4 and 5 beats and idles for at most one cycle at a
 time, except while it waits for a credit. Row B sends 4-beat packets, each
 without a gap, that reach the trunk in even cycles, and may idle between them.
+Three segments are too few for an input to send a segment every 4 cycles on
+returned credits, so the bank model never loads the read port while a credit
+is used at once. The read-port model covers that case.
+
+The read-port model covers one bank's read port cycle by cycle, with both
+rows' free FIFO counts, prefetches and pops in flight, the write port's pushes
+and their credits through the credit register, the three transport stages and
+the input's port and trunk registers. The sequencer may ask for a descriptor
+read in any cycle except the one after its grant, the write port may push in
+any cycle a segment that was taken or one of the initial fill, and an input may
+send a position-0 beat in any cycle in which it holds a credit, at most one in
+4 cycles. It checks that a position-0 beat always finds a prefetched segment,
+that a descriptor read waits at most 3 cycles and a pop into an empty prefetch
+at most 1, and that the credits held and in flight equal the pushed, free and
+prefetched segments. It leaves out segment numbers, descriptors, data and the
+sequencer's own state, and each crosspoint has four segments.
 
 Register port and registers
 ---------------------------
