@@ -33,6 +33,7 @@ foreach inst $stages {
   $inst setPlacementStatus FIRM
 }
 global_placement -incremental -routability_driven -density 0.7
+gather_stage_gates $stages 20
 foreach inst $stages {
   $inst setPlacementStatus PLACED
 }

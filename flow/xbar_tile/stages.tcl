@@ -130,6 +130,37 @@ proc place_midway {patterns passes} {
 
 # Nets that run across a slice or along a channel, which the repairs should time and buffer as
 # wires on the upper layers; their buffers can only stand in the channels.
+# Inverters and buffers that a stage register drives go beside it, so that the hop to the next
+# stage starts at the stage. Left to the incremental placement, an inverter between two event-line
+# stages stood 156 um west of both, and the hop through it missed setup by 133 ps.
+proc gather_stage_gates {stages max_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($max_um * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach stage $stages {
+    lassign [$stage getLocation] stage_x stage_y
+    foreach iterm [$stage getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {$gate eq $stage || ![regexp {^(INV|BUF)x} [[$gate getMaster] getName]]
+            || [$gate getPlacementStatus] in {FIRM LOCKED FIXED}} {
+          continue
+        }
+        lassign [$gate getLocation] x y
+        if {abs($x - $stage_x) + abs($y - $stage_y) > $limit} {
+          $gate setLocation $stage_x $stage_y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "$moved gates moved beside their stage registers"
+}
+
 proc long_nets {span_um} {
   set block [ord::get_db_block]
   set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
@@ -262,11 +293,15 @@ proc keep_crossing_nets {slice_pattern {max_um 300}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
+  # The hops run north and south over the slices, never in the port strips beside them, which the
+  # ports' wires fill: a hop at a driver's x in the west strip left the router with shorts there.
   set spans {}
   foreach inst [$block getInsts] {
     if {[regexp $slice_pattern [$inst getName]]} {
       set box [$inst getBBox]
       lappend spans [list [$box yMin] [$box yMax]]
+      set hop_x_min [expr {[$box xMin] + $units}]
+      set hop_x_max [expr {[$box xMax] - $units}]
     }
   }
   set spans [lsort -integer -index 0 $spans]
@@ -294,6 +329,7 @@ proc keep_crossing_nets {slice_pattern {max_um 300}} {
     }
     set driver_box [$driver getBBox]
     set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set hop_x [expr {min(max($driver_x, $hop_x_min), $hop_x_max)}]
     set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
     set driver_region [region_of $spans $driver_y]
 
@@ -348,7 +384,7 @@ proc keep_crossing_nets {slice_pattern {max_um 300}} {
       set y $driver_y
       for {set from $driver_region} {$from != $region} {incr from $step} {
         set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
-          -location [list [expr {double($driver_x) / $units}] [expr {double($y) / $units}]] \
+          -location [list [expr {double($hop_x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name hop -net_name hop]
         lappend kept [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
         incr buffered
