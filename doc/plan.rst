@@ -536,7 +536,11 @@ Every register is a scan flop with a synchronous reset. Each slice has 16
 chains, stitched by location after placement. A synchroniser's stages are
 stitched in order with nothing else on their outputs. The chains run from
 ``scan_in`` (north) through ``u_slice0`` to ``u_slice3`` and then through the
-top's own segment to ``scan_out`` (south).
+top's own segment to ``scan_out`` (south). The top's ``reg_clk`` flops close the
+last chain, so that a chain changes clock domain only from ``core_clk`` to
+``reg_clk``: the tester drives both clocks from one edge while shifting, and
+``reg_clk`` reaches its flops earlier than the core clock reaches the top's, so
+that link meets hold and the reverse one would not.
 
 SRAMs, clock gates and synchronisers are instantiated only through the wrappers
 ``xbar_ram_data``, ``xbar_ram_desc``, ``xbar_ram_fifo``, ``xbar_clock_gate``
@@ -628,7 +632,9 @@ Functional mode
      - leaves 723.9 ps for the slice's reset tree
 
 Every input has a ``BUFx4_ASAP7_75t_R`` driver and every output a 5 fF load,
-which covers a channel crossing and the next repeater.
+which covers a channel crossing and the next repeater. The foreign bus outputs
+carry 15 fF, since they drive the next slice's input pin across a channel with
+no register in between.
 
 The west edge holds exactly: the tile's own run leaves T - 360 - U = 513.9 ps
 inside the tile, which is E + S plus the slice's 463.9 ps. On the column chain
