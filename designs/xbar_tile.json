@@ -72,8 +72,6 @@
       "+test=prompt_credit +seed=2",
       "+test=latency",
       "+test=core_reset +seed=5",
-      "+test=core_reset_access",
-      "+test=reg_reset",
       "+test=registers",
       "+test=cases"
     ]

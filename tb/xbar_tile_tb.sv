@@ -1925,10 +1925,19 @@ module xbar_tile_tb;
       "full": run_full();
       "prompt_credit": run_prompt_credit();
       "latency": run_latency();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_access();
+      end
       "core_reset_access": run_core_reset_access();
       "reg_reset": run_reg_reset();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        // the register reset run starts from the core domain's reset values
+        core_reset(CORE_RESET_CYCLES, 0.1);
+        wait_settled();
+        run_reg_reset();
+      end
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
