@@ -58,9 +58,9 @@
       "+test=backlog",
       "+test=long_offset",
       "+test=full",
+      "+test=prompt_credit +seed=2",
       "+test=latency",
       "+test=core_reset +seed=5",
-      "+test=reg_reset",
       "+test=registers",
       "+test=cases"
     ]
