@@ -61,6 +61,13 @@ modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchroniser in their own clock, and core_rst_n also one in reg_clk, where the register port holds its acknowledge during a core reset"
 
 [[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last scan chain ends on the register port's reg_clk flops, so scan_out[15] follows one of them; a scan output carries nothing in functional use, and the shift mode times it against reg_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request"]
 reason = "the register port's request enters core_clk through a two-stage synchroniser"
