@@ -40,7 +40,8 @@ set reg [at_mean_arrival reg_clk]
 # every port but the register port and the resets
 set ports_in [get_ports {ing_* egr_ready* fbus_in* scan_in*}]
 set ports_out [get_ports {crd_* egr_data* egr_ctrl* egr_valid* fbus_out*}]
-set ports_out [concat $ports_out [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]]
+set ports_out [concat $ports_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]]
 set_input_delay {*}$core -max 2000 $ports_in
 set_input_delay {*}$core -min 0 $ports_in
 set_output_delay {*}$core -max 2000 $ports_out
