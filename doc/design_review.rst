@@ -272,7 +272,8 @@ the testbench.
 
 The slice's draw, run through the top's twelve tests, kills 26 of 30 and 18
 of 20, above both bars (and the same survivors in the whole run of the
-rebuilt slice at 8289d90). Mutant 24 is shown by the idle-column latency check
+rebuilt slice at 8289d90, and in the sign-off run of the slice of commit
+9aa1679, with ``test=prompt_credit`` among its runs). Mutant 24 is shown by the idle-column latency check
 of ``test=latency``, and control mutants 94 and 101 by the two-row
 descriptor race of ``test=slice_pairs``. The survivors stand as known gaps.
 

@@ -522,3 +522,67 @@ typical-only views are estimates.
      - -
      - 0
      - 26,167
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (top, register port and scan chains, slice of commit 4ecffd6)
+     - finish
+     - -0.1
+     - -0
+     - +3.2
+     - -
+     - 0
+     - 25,579
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (top, spine balance before the 25 ps stop)
+     - clock tree, stopped (regions 32.3 ps apart)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (slice, foreign bus outputs at 20 fF)
+     - global route, stopped (16 edges over the reserve)
+     - -
+     - -
+     - -
+     - 16
+     - -
+     - -
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (slice, foreign bus outputs at 15 fF, bank of commit 4ecffd6)
+     - finish
+     - +10.1
+     - 0
+     - +7.1
+     - 7
+     - 0
+     - 17,023
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (slice, mended bank, foreign bus at 15 fF)
+     - finish
+     - +7.0
+     - 0
+     - +7.2
+     - 3
+     - 0
+     - 16,471
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (top on that slice)
+     - detailed route, stopped (5 violations in the west strip)
+     - -
+     - -
+     - -
+     - -
+     - 5
+     - -
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (top, hops kept out of the port strips)
+     - repair, stopped (-136.9 extracted)
+     - -136.9
+     - -627
+     - -56.1
+     - -
+     - 0
+     - -
+   * - `2026-12-27-three-faults <2026-12-27-three-faults.rst>`_ (top, stage gates beside their stages)
+     - finish
+     - +6.5
+     - 0
+     - +5.1
+     - 1
+     - 0
+     - 26,596
