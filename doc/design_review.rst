@@ -252,7 +252,8 @@ Mutants that survive
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic. At the top the testbench kills 29 and 20 of them (CI at
-commit 9b71538, again at 4fec90d, and at 289a5ff with the egress port stage,
+commit 9b71538, again at 4fec90d, at 289a5ff with the egress port stage and
+at b100851 with twelve runs,
 where mutant 27 hangs the bench and counts as shown), above the check's bars of 26 and 14. Mutants 5 and 95,
 survivors of earlier runs, were proved equivalent to the design in that run
 (the register's reset and the redundant ``~phase`` term). One survives and stands as a known gap of
