@@ -333,8 +333,9 @@ Scan
 With ``test_mode`` and ``scan_en`` at 1, every flip-flop of the tile shifts one
 place per ``core_clk`` cycle from ``scan_in[i]`` to ``scan_out[i]``. The flops
 of ``u_slice0`` come first, then ``u_slice1`` to ``u_slice3``, then the top's
-own. The ``reg_clk`` domain's flops come last on one chain, so each chain
-changes clock domain at most once, from ``core_clk`` to ``reg_clk``. While the
+own. The ``reg_clk`` domain's flops come last on chain 15, which therefore
+changes clock domain once, from ``core_clk`` to ``reg_clk``, and no other
+chain does. While the
 chains shift, the tester drives ``core_clk`` and ``reg_clk`` with one waveform
 of at most 100 MHz, rising together.
 Scan chains invert at some flops, since the scan flop has only an inverting
