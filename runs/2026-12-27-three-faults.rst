@@ -91,11 +91,13 @@ corner what they closed at the other, and the top stopped at 32.3 ps apart
 4ecffd6 build had passed at 29.6 ps, just inside its 30 ps bound. The balance
 now stops once the aimed arrivals lie within 25 ps at both corners.
 
-**Foreign bus at the slice's outputs.** In sign-off the top's slew misses were
-mostly foreign-bus bits between slices (``u_slice1/fbus_out[429]`` at 459 ps
-into ``u_slice2/fbus_in[429]``, limit 296 ps): the slice had kept a single
-buffer in mid-slice for those bits, since its constraints gave every output
-5 fF. The foreign bus outputs now carry 15 fF, the next slice's pin across a
+**Foreign bus at the slice's outputs.** A timing session at SS on the top of
+commit 4ecffd6's flow (the layout whose sign-off run had read 94 slew misses)
+read 78, many of them foreign-bus bits between slices
+(``u_slice2/fbus_in[429]``, driven by ``u_slice1/fbus_out[429]``, at 454 ps
+extracted and 459 ps at global route, limit 296 ps), the rest hops over the
+slices: the slice had kept a single buffer in mid-slice for those bits, since
+its constraints gave every output 5 fF. The foreign bus outputs now carry 15 fF, the next slice's pin across a
 channel; every bit is then driven from beside its pin (bit 429 from y = 20 um
 where it had been 155 um). At 20 fF the slice's global route overflowed on 16
 edges, against its bound of 8; at 15 fF it had 7.
